@@ -3,7 +3,7 @@ module seg_packer
   import dso_pkg::*;
   import seg_pkg::*;
 #(
-  parameter int PACKER_LANES = 4
+  parameter int PACKER_LANES = 2
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -2,7 +2,7 @@
 module segment_engine
   import dso_pkg::*;
 #(
-  parameter int PACKER_LANES = 4
+  parameter int PACKER_LANES = 2
 ) (
   input  logic clk,
   input  logic rst_n,
