@@ -409,7 +409,7 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
      - PERF_PACKED
      - RO
      - 0
-     - Descriptors packed in the cycles that PERF_CYCLES counts.
+     - Descriptors packed in the cycles that PERF_CYCLES counts, at most 8 in each.
    * - 0x0400 + 4 x station
      - CAP
      - RW
@@ -434,6 +434,13 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
 
 Counters are 32 bits wide, wrap, and are cleared by rst_n. Every other address answers ERROR, as
 do a write of another size or alignment and a write to a read-only register.
+
+Each segment packs with two lanes (PACKER_LANES = 2), which serve its four subchannels in turn. A
+subchannel packs at most one descriptor every two cycles and the block at most eight a cycle, so
+PERF_PACKED / PERF_CYCLES is at most 8.0. The counters leave out every cycle in which a subchannel
+has nothing to pack or a ring was just written, so the ratio measures packing speed and not load.
+While every subchannel has descriptors waiting, you should read a ratio close to 8.0. The plan
+(Throughput) holds the rate per lane, this ratio divided by 8, to its goal.
 
 AC_CFG TXOP limits of 0 and of more than 403 symbols mean 403, in the TXOP coordinator and in the
 segments alike. A new limit applies to every MPDU packed after the write, including one that was
@@ -547,8 +554,9 @@ Requests that meet
      - Outcome
    * - Ring SRAM of one subchannel
      - Router write and packer read in one cycle
-     - The write is performed. The packer reads in a later cycle, so the subchannel packs nothing
-       in that cycle. A read of a word written in an earlier cycle returns the new word.
+     - The write is performed, and the packer does not read that ring in that cycle. When the
+       write falls in the subchannel's turn, the subchannel loses the turn and reads at its next
+       turn, two cycles later. A read of a word written in an earlier cycle returns the new word.
    * - Ring of one subchannel
      - Move marker and descriptor writes
      - Taken in router order. The marker records the tail after every descriptor written before
@@ -747,7 +755,7 @@ segment_index + k of the block.
    * - packed_count
      - out
      - 3
-     - Descriptors packed, 0 to 4, in the cycle that building describes.
+     - Descriptors packed in the cycle that building describes, 0 to PACKER_LANES (2).
 
 Acknowledgment merge partition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

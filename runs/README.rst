@@ -80,6 +80,11 @@ signoff-11  segment_engine       sign-off route-14   +6.5    0        +9.4   0  
 top-6       dso_scheduler (own)  final               +137.6  0        +5.9   0         0    2988        22516
 flat-5      flat, all levels     flat timing         +4.5    0        +0.8   n/a       n/a  n/a         n/a
 signoff-14  dso_scheduler        sign-off top-6      +147.1  0        +8.0   0         0    2988        22516
+synth-5     segment_engine       synthesis           -73.4   -1243    n/a    n/a       n/a  8593        40739
+synth-6     segment_engine       synthesis           -34.8   -170     n/a    n/a       n/a  9242        45024
+synth-7     segment_engine       synthesis           -75.7   -797     n/a    n/a       n/a  9878        50042
+synth-7     ack_merge            synthesis           +69.8   0        n/a    n/a       n/a  5468        14674
+synth-7     dso_scheduler (own)  synthesis           +153.6  0        n/a    n/a       n/a  2665        10942
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -98,3 +103,4 @@ synth-4 is the synthesis of route-12 after the fix of design review D3 (the merg
 top-4 is top-3 again with its H-tree nets renamed, and its final figures are the same. signoff-9 has no DRC count in the table: its 657,815 markers came where three misplaced partitions overlapped the top's cells in the GDS (see signoff-9). route-13's merge partition is also route-14's, whose inputs did not change; top-5 is the top of route-14 (see route-13).
 top-6 is the top of route-14 again with its own clock trees built from BUFx12f and BUFx16f alone, and flat-5 the flat timing on route-14 and top-6 (see signoff-12).
 signoff-12 and signoff-13 were stopped early on the top (see signoff-12), and have no row.
+synth-5, synth-6 and synth-7 are the segment engine synthesized at PACKER_LANES 2, 3 and 4, with the synthesis timer's figures and the area of the SRAMs included. synth-7 also holds the merge partition and the top, synthesized at the same commit, and the top's own area leaves out the partitions (see synth-5).
