@@ -30,6 +30,25 @@ $(TOP_DIR)/11_final.gds: $(TOP_DIR)/11_final.gds.inputs
 bump-sources: $(TOP_DIR)/11_final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --out signoff/$(TOP_LEVEL).bumps.toml --pitch 43.2 --pad 16 --points 3
 
+# Share of the middle column and of the die that the top's own cells take, from the final DEF
+column-use: $(TOP_DIR)/11_final.def $(TOP_LEFS) scripts/column_use.tcl
+	LAYOUT_LEVEL=$(TOP_LEVEL) LAYOUT_FLOW_DIR=$(LAYOUT_FLOW_DIR) LAYOUT_OUT_DIR=$(abspath $(TOP_DIR)) \
+	LAYOUT_BLOCK_DIR=$(abspath $(block_dir)) LAYOUT_THREADS=$(LAYOUT_THREADS) ASAP7_PLATFORM=$(ASAP7_PLATFORM) \
+	$(PNR) scripts/column_use.tcl > $(TOP_DIR)/column_use.log 2>&1 || { tail -20 $(TOP_DIR)/column_use.log; exit 1; }
+	@sed -n '/^Middle column/,$$p' $(TOP_DIR)/column_use.log
+
+# Generated picture of the top's own cells and the H-tree's wires on M6 and M7, drawn from the
+# final DEF in KLayout and cut to 16 colours like the other pictures
+LAYOUT_PICTURE ?= klayout -zz
+doc/images/$(TOP_LEVEL)_clock.png: $(TOP_DIR)/11_final.def $(TOP_LEFS) flow/clock_image.py
+	@mkdir -p $(dir $@)
+	$(LAYOUT_PICTURE) -r flow/clock_image.py -rd routed_def=$(TOP_DIR)/11_final.def -rd lefs="$(TOP_LEFS)" \
+	  -rd partitions="$(LAYOUT_PARTITIONS)" -rd srams="$(dso_scheduler_SRAMS)" -rd out=$@ \
+	  > $(TOP_DIR)/clock_image.log 2>&1 || { tail -20 $(TOP_DIR)/clock_image.log; rm -f $@; exit 1; }
+	pngquant 16 --speed 1 --force --output $@ $@
+
+layout-images: doc/images/$(TOP_LEVEL)_clock.png
+
 clock-tree-$(TOP_LEVEL): $(TOP_DIR)/8_clock_tree.odb
 global-route-$(TOP_LEVEL): $(TOP_DIR)/9_global_route.odb
 detail-route-$(TOP_LEVEL): $(TOP_DIR)/10_detail_route.odb
@@ -91,4 +110,4 @@ flat-timing: $(FLAT_VIEWS) scripts/flat_timing.tcl
 	done; done
 	@grep '^worst_\|worst slack' $(FLAT_DIR)/flat_timing.txt
 
-.PHONY: bump-sources clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
+.PHONY: bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
