@@ -110,4 +110,20 @@ flat-timing: $(FLAT_VIEWS) scripts/flat_timing.tcl
 	done; done
 	@grep '^worst_\|worst slack' $(FLAT_DIR)/flat_timing.txt
 
-.PHONY: bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
+# Worst boundary paths of the partitions, the top with their views against flat timing:
+# setup at SS and hold at FF in the functional mode, each corner in a session of its own
+BOUNDARY_DIR = $(FLAT_DIR)/boundary
+BOUNDARY_VIEWS = $(foreach block,$(LAYOUT_PARTITIONS),$(foreach corner,$(LAYOUT_CORNERS),$(block_dir)/$(block)/$(block)_$(corner).lib))
+boundary-table: $(FLAT_VIEWS) $(BOUNDARY_VIEWS) scripts/boundary_paths.tcl scripts/boundary_table.tcl
+	@rm -rf $(BOUNDARY_DIR)
+	@mkdir -p $(BOUNDARY_DIR)
+	@for corner in $(LAYOUT_CORNERS); do for session in views flat; do \
+	  echo "boundary paths, $$session at $$corner"; \
+	  $(call flat_env,$(TOP_LEVEL),$(FLAT_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL).func.sdc) FLAT_CORNER=$$corner \
+	    BOUNDARY_SESSION=$$session BOUNDARY_DIR=$(abspath $(BOUNDARY_DIR)) \
+	    $(PNR) scripts/boundary_paths.tcl > $(BOUNDARY_DIR)/$${session}_$$corner.log 2>&1 \
+	    || { tail -20 $(BOUNDARY_DIR)/$${session}_$$corner.log; exit 1; }; \
+	done; done
+	tclsh scripts/boundary_table.tcl $(BOUNDARY_DIR) $(FLAT_DIR)/boundary_table.txt
+
+.PHONY: boundary-table bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
