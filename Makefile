@@ -20,6 +20,7 @@ include flow/layout.mk
 include tests/scan/scan.mk
 include scripts/check_cells.mk
 include flow/top.mk
+include flow/handoff.mk
 
 # File lists, black boxes and clocks by level
 # The top reads every list, because the partitions' headers import their own packages.
@@ -54,6 +55,7 @@ help:
 	@echo "make equivalence      every synthesized netlist against the RTL (equivalence-LEVEL, equivalence-placed-LEVEL)"
 	@echo "make early            early sign-off of every level (early-LEVEL)"
 	@echo "make signoff          full sign-off of every level, outside CI"
+	@echo "make handoff          hand-off views of the routed block in build/handoff"
 	@echo "make ci               the CI run after its installs"
 
 # Tests

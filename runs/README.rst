@@ -104,3 +104,4 @@ top-4 is top-3 again with its H-tree nets renamed, and its final figures are the
 top-6 is the top of route-14 again with its own clock trees built from BUFx12f and BUFx16f alone, and flat-5 the flat timing on route-14 and top-6 (see signoff-12).
 signoff-12 and signoff-13 were stopped early on the top (see signoff-12), and have no row.
 synth-5, synth-6 and synth-7 are the segment engine synthesized at PACKER_LANES 2, 3 and 4, with the synthesis timer's figures and the area of the SRAMs included. synth-7 also holds the merge partition and the top, synthesized at the same commit, and the top's own area leaves out the partitions (see synth-5).
+handoff-1 compares the top's timing views of top-6 with flat timing on route-14 and top-6, and has no row.
