@@ -200,6 +200,31 @@ if {[info exists sparse_band]} {
   }
 }
 
+# Keep the channels between facing SRAM columns sparse, with their open ends. Each channel
+# carries the pin wires of both columns out to its mouth, and logic packed into it left the
+# router unable to close the mouth of the segment's south pair.
+if {[info exists sram_channel_density]} {
+  set mouth [expr {round($sram_channel_mouth * $dbu)}]
+  set widest [expr {round(($sram_channel + 0.01) * $dbu)}]
+  set srams [macros_of *]
+  foreach west $srams {
+    foreach east $srams {
+      set west_box [$west getBBox]
+      set east_box [$east getBBox]
+      set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+      set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+      set top [expr {min([$west_box yMax], [$east_box yMax])}]
+      if {$gap <= 0 || $gap > $widest || $top <= $bottom} continue
+      set box [list [$west_box xMax] [expr {max($bottom - $mouth, [$core yMin])}] \
+        [$east_box xMin] [expr {min($top + $mouth, [$core yMax])}]]
+      set channel [odb::dbBlockage_create $block {*}$box]
+      $channel setMaxDensity $sram_channel_density
+      puts [format "Sparse SRAM channel between %s and %s, %.2f um wide" [$west getName] [$east getName] \
+        [expr {$gap / double($dbu)}]]
+    }
+  }
+}
+
 check_macros
 
 save_step 1_floorplan
