@@ -45,7 +45,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: help test model synth equivalence early signoff ci FORCE
+.PHONY: help test model synth equivalence early signoff netlists-final scan-shift-final four-state ci FORCE
 FORCE:
 
 help:
@@ -54,7 +54,7 @@ help:
 	@echo "make synth            synthesis of every level (synth-LEVEL for one)"
 	@echo "make equivalence      every synthesized netlist against the RTL (equivalence-LEVEL, equivalence-placed-LEVEL)"
 	@echo "make early            early sign-off of every level (early-LEVEL)"
-	@echo "make signoff          full sign-off of every level, outside CI"
+	@echo "make signoff          release run: every level to GDS, sign-off, own checks and hand-off, outside CI"
 	@echo "make handoff          hand-off views of the routed block in build/handoff"
 	@echo "make ci               the CI run after its installs"
 
@@ -148,7 +148,7 @@ early-$(1): $$($(1)_EARLY_INPUT)
 	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml --early $$<
 
 signoff-$(1): $(BUILD)/$(1)/synth/synth.v final-$(1) $$(if $$(filter $(1),$$(LAYOUT_PARTITIONS)),views-$(1))
-	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml
+	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $(SIGNOFF_FLAGS)
 
 .PHONY: synth-$(1) equivalence-$(1) equivalence-placed-$(1) early-$(1) signoff-$(1)
 endef
@@ -158,11 +158,52 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
-# Full sign-off, partitions before the top
+# Release run: every level to GDS, the sign-off command on each at its release bars, the
+# project's own checks on the final layouts and the hand-off views. Each step runs even
+# when an earlier one fails, so that one run shows every miss, and the summary names them.
+# The layouts repeat exactly only at a fixed thread count, so the layout steps pin theirs.
+SIGNOFF_FLAGS ?= --release
+SIGNOFF_LOG = $(BUILD)/release
+SIGNOFF_STEPS = \
+  partitions:-j2:partitions:LAYOUT_THREADS=6 \
+  top:final-dso_scheduler:LAYOUT_THREADS=8 \
+  signoff-segment_engine:signoff-segment_engine \
+  signoff-ack_merge:signoff-ack_merge \
+  signoff-dso_scheduler:signoff-dso_scheduler \
+  scan-shift:netlists-final:scan-shift-final \
+  four-state:four-state \
+  flat-timing:flat-timing \
+  clock-report:clock-report:clock-report-bad \
+  boundary-table:boundary-table \
+  targets:check-targets:check-cells \
+  handoff:handoff
+
 signoff:
-	$(MAKE) signoff-segment_engine
-	$(MAKE) signoff-ack_merge
-	$(MAKE) signoff-dso_scheduler
+	@mkdir -p $(SIGNOFF_LOG)
+	@failed=""; start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%%:*}; targets=$$(echo $${step#*:} | tr ':' ' '); \
+	  echo "=== $$name ($$(date -u +%H:%M:%S))"; \
+	  status=0; $(MAKE) --no-print-directory $$targets > $(SIGNOFF_LOG)/$$name.log 2>&1 || status=$$?; \
+	  case $$name in signoff-*) grep -h '^SIGNOFF ' $(SIGNOFF_LOG)/$$name.log | tail -1; \
+	    grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/$$name.log || status=1;; esac; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "=== $$name passed"; \
+	  else \
+	    tail -20 $(SIGNOFF_LOG)/$$name.log; echo "=== $$name FAILED"; failed="$$failed $$name"; \
+	  fi; \
+	done; \
+	echo "release run took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every step passed"
+
+# Final netlists of every level, and the scan shift through the chains as routed
+netlists-final: $(foreach level,$(LEVELS),$(LAYOUT_ROOT)/$(level)/11_final.v)
+scan-shift-final: netlists-final
+	$(MAKE) scan-shift SCAN_STEP=11_final
+
+four-state:
+	bash tools/four_state.sh
 
 ci:
 	.ci/run
