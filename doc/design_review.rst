@@ -7,13 +7,16 @@ specification now states (or the reason for none), its status, and what covers i
 top testbench (test=NAME), a unit testbench (tests/unit), a model check (make model) or a layout
 run. Rows R1 to R14 are the findings of that review, S1 to S6 the cases of a second reading of the
 plan, M1 to M3 what the protocol models found, F1 to F5 faults found while the specification
-was written, and D1 to D6 faults found in the design since.
+was written, D1 to D6 faults found in the design since, and L1 to L6 the findings of a review of
+the change to two packer lanes.
 
 A fault is fixed when the specification states the fix. Where the run that covers it fails on the
 design as it stands, the row says so, and the miss stays listed among the testbench's open items
 until the run passes. The outcomes given come from one pass of ``make test`` on the RTL of commit
 a2e26fc, in which all eleven top-testbench runs in Verilator and every unit testbench passed. The
-models were not run again for these outcomes.
+models were not run again for these outcomes. Rows L1 to L6 give the outcome of test=workload in
+Verilator on the RTL of commit 0eeab46, and of the segment unit testbench there at two, three and
+four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +138,12 @@ models were not run again for these outcomes.
      - The lane count was set from the synthesized count, but a synthesized 112,000 places at
        125,000 to 135,000.
      - Minor
-     - The count after placement and repair sets PACKER_LANES (see F2).
+     - The sizing rule compares the count after placement and repair with 112,000 (see F2). At two
+       to four lanes even the synthesized totals lie far above it (188,572 to 225,784), and
+       placement only adds cells, so PACKER_LANES is 2.
      - Fixed
-     - Runs place-4 and place-5, placed counts of every level (241,442 in all in place-5)
+     - Runs synth-5 to synth-7 (synthesized totals at two to four lanes), and place-5 for the
+       placed counts at four lanes (241,442 in all)
    * - R13
      - 72 x 108 um segments leave 3,964 um2 for 2,500 um2 of cells (63%), and the merge partition
        has 1 um to spare.
@@ -252,9 +258,12 @@ models were not run again for these outcomes.
        three lanes. The pack rate is then 12.0, below the 15.5 goal, which scales as 4 x
        PACKER_LANES.
      - Serious
-     - PACKER_LANES is chosen among the lane counts that meet the pack-rate goal, which leaves 4.
+     - The goal is stated per lane (at least 0.97 descriptors a lane and cycle), so every lane
+       count can meet it, and PACKER_LANES is set by the sizing rule alone, to 2.
      - Fixed
-     - test=workload (FIGURE pack_rate) and runs place-4 and place-5
+     - Runs synth-5 to synth-7, and test=workload (FIGURE pack_rate_per_lane). On commit 0eeab46
+       the run read 8.0 descriptors a cycle, 1.0 a lane, but failed, because its check still
+       held the block to the old goal of 15.5.
    * - F3
      - 80 MHz, MCS 9, three streams: 980 x 3 x 8 x 5/6 = 19,600 bits a symbol, but a table that
        rounds each stream down first gives 3 x 6,533 = 19,599. Fourteen MPDUs of 16,383 bytes and
@@ -359,3 +368,70 @@ models were not run again for these outcomes.
        meet setup at SS (+5.1 ps and +4.0 ps on extracted wires) and hold at FF, and their hold
        buffers take 6.2% and 8.2% of the cell area with the kit's hold buffers (route-12). Their
        sign-off runs, signoff-10 and signoff-11, end in SIGNOFF PASS.
+   * - L1
+     - The workload run as first described, with sustained traffic and back-to-back block acks,
+       never has all sixteen subchannels building for 32 cycles at two lanes. A subchannel builds
+       for at most 63 cycles, aggregates open only as their exchanges resolve, and rings run empty
+       between them, so PERF_CYCLES stays 0.
+     - Serious
+     - The plan states how the run makes the window. Sixteen one-MPDU aggregates leave in one
+       group and go unanswered while 31 descriptors a subchannel are written, so their shared
+       timeout reopens every subchannel in the same cycle. The run fails below 32 cycles.
+     - Fixed
+     - test=workload: PERF_CYCLES 120 and PERF_PACKED 960 over its two windows, and every aggregate
+       after the timeouts with 32 MPDUs. The run failed only on its old goal of 15.5 (see F2).
+   * - L2
+     - A ring write in its subchannel's turn empties that subchannel's decision five cycles after
+       the write reaches the ring, but PERF_CYCLES leaves out the cycle in which the write reaches
+       the ring. With a write every third cycle, half of them in their turn, the ratio reads 0.969
+       a lane against the goal of 0.97.
+     - Serious
+     - None in the design. The goal's window has no writes, so the figure there is exact. The
+       interface specification states what the counters count with writes present and that the
+       ratio then reads as low as 7.0 (0.875 a lane) with deep rings, and lower where rings run
+       empty.
+     - Open
+     - None. No run writes descriptors inside a counted window.
+   * - L3
+     - The floorplan sizes are still those of four lanes (synth-2, 9,630 flops a segment). At two
+       lanes the segment outline would start at about 46.7% utilization against the required 56%.
+     - Serious
+     - Outlines rederived from synth-5 at the 56% start.
+     - Fixed
+     - Run route-15
+   * - L4
+     - building is a state of the cycle, but at two lanes a subchannel is decided only at every
+       other cycle. After an unfreeze, two or three empty decisions are counted, and after a write
+       that refills a ring whose descriptors have all been read, one to three, so the interface's
+       claims that a lane's refill falls outside the window and that the ratio measures packing
+       speed and not load are wrong.
+     - Minor
+     - The interface specification defines building for the cycle of the decisions that it is
+       reported with, and lists the events that make the ratio read low. None occurs in the
+       goal's window.
+     - Fixed
+     - test=workload, whose windows hold none of these events. No run checks the counters around
+       them.
+   * - L5
+     - A descriptor written near the request of a one-MPDU aggregate may or may not join it, and
+       the command's MPDU count and pad bytes differ between the two. Neither document said which.
+     - Minor
+     - An open aggregate requests only when caught up with its ring. A descriptor that reaches the
+       segment at least four cycles before txop_request would rise joins and delays the request,
+       whatever the turn phase, and a later one waits for the next aggregate. At the ports the
+       order is free (Requests that meet).
+     - Fixed
+     - The reference model of every top-testbench run takes the MPDU count from each command and
+       checks that those MPDUs are the next in packing order, so it accepts either outcome. No run
+       places a write next to a request on purpose.
+   * - L6
+     - At three and four lanes a subchannel is decided in consecutive cycles, and the plan stated
+       no bypass for a pack made in the cycle before.
+     - Minor
+     - None needed. The room left depends only on the descriptor and the limit, and the decision
+       compares it with the aggregate's total register, which already holds the previous cycle's
+       pack. The plan says so.
+     - Fixed
+     - Segment unit testbench, run at four lanes by make test and with PACKER_LANES=3. Under a
+       limit of 2 symbols the first of two 20-byte MPDUs is packed, and the second, decided in the
+       next cycle, closes the aggregate, which goes out with one MPDU.

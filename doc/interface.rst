@@ -403,8 +403,9 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
      - PERF_CYCLES
      - RO, write clears
      - 0
-     - Cycles in which all sixteen subchannels were building and no ring write left the router
-       three cycles earlier. A write of any value clears PERF_CYCLES and PERF_PACKED.
+     - Cycles in which all sixteen subchannels were building (see building under Segment engine),
+       except each cycle in which a descriptor reaches its ring, one cycle after the router writes
+       it. A write of any value clears PERF_CYCLES and PERF_PACKED.
    * - 0x0064
      - PERF_PACKED
      - RO
@@ -437,10 +438,24 @@ do a write of another size or alignment and a write to a read-only register.
 
 Each segment packs with two lanes (PACKER_LANES = 2), which serve its four subchannels in turn. A
 subchannel packs at most one descriptor every two cycles and the block at most eight a cycle, so
-PERF_PACKED / PERF_CYCLES is at most 8.0. The counters leave out every cycle in which a subchannel
-has nothing to pack or a ring was just written, so the ratio measures packing speed and not load.
-While every subchannel has descriptors waiting, you should read a ratio close to 8.0. The plan
-(Throughput) holds the rate per lane, this ratio divided by 8, to its goal.
+PERF_PACKED / PERF_CYCLES is at most 8.0. building describes a cycle, but a subchannel has a
+decision only in every other cycle, so the ratio is the packing speed only in a window in which no
+descriptor is written, no aggregate is unfrozen and no TXOP limit changes. There you read 8.0 while
+every subchannel has descriptors waiting. Outside such a window the counters also count cycles in
+which a building subchannel is not decided, and the ratio reads low:
+
+* After an aggregate is unfrozen, two or three of its subchannel's decision cycles pass empty while
+  the lane refills.
+* After a change of any TXOP limit, no descriptor is decided for six cycles.
+* After a write to a ring whose descriptors have all been read, one to three of that subchannel's
+  decision cycles pass empty before the new descriptor is decided.
+* A write in its subchannel's turn costs that turn, and the subchannel's decision cycle five cycles
+  after the write reaches the ring passes empty. The counters leave out the cycle in which the
+  write reaches the ring, not that later cycle.
+
+With writes present, rings deep and none of the other events, the ratio reads at least 7.0. The
+plan (Throughput) holds the rate per lane, this ratio divided by 8, to its goal in a window of at
+least 32 cycles made as it describes.
 
 AC_CFG TXOP limits of 0 and of more than 403 symbols mean 403, in the TXOP coordinator and in the
 segments alike. A new limit applies to every MPDU packed after the write, including one that was
@@ -557,6 +572,11 @@ Requests that meet
      - The write is performed, and the packer does not read that ring in that cycle. When the
        write falls in the subchannel's turn, the subchannel loses the turn and reads at its next
        turn, two cycles later. A read of a word written in an earlier cycle returns the new word.
+   * - Aggregate of one subchannel
+     - A descriptor written to the ring and the subchannel's TXOP request
+     - The order is free. A descriptor that reaches the ring before the request is raised joins
+       the aggregate and delays the request. One that arrives later waits for the next
+       aggregate. The command's MPDU count and pad bytes differ between the two (plan, Packing).
    * - Ring of one subchannel
      - Move marker and descriptor writes
      - Taken in router order. The marker records the tail after every descriptor written before
@@ -748,10 +768,12 @@ segment_index + k of the block.
    * - building
      - out
      - 4
-     - Subchannel k has an open aggregate and a descriptor that it can pack. The aggregate counts
-       as open from the cycle in which its first MPDU is packed, so the window of the pack-rate
-       figure measures steady packing. The refill of a lane after a restart, about six cycles,
-       falls outside it.
+     - Subchannel k's aggregate is open, not closed, frozen or sealed, and the subchannel has a
+       descriptor or re-armed MPDU not yet decided. The bit is registered with packed_count and
+       describes the same cycle. The aggregate counts as open from the cycle in which its first MPDU
+       is packed, so the first read of a new aggregate is not counted. After an unfreeze, a TXOP
+       limit change or a write to a ring whose descriptors have all been read, building is high
+       while the lane refills, in cycles with no decision for the subchannel.
    * - packed_count
      - out
      - 3
