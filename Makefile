@@ -58,16 +58,20 @@ help:
 	@echo "make handoff          hand-off views of the routed block in build/handoff"
 	@echo "make ci               the CI run after its installs"
 
-# Tests
+# Tests, each with its own status, so that make -j runs them side by side
 TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
+TEST_DIR = $(BUILD)/tests
+TEST_RUNS = $(addprefix test-run/,$(TESTS))
+
+# Hold each test's output until it ends when tests run side by side, so that no two logs interleave
+TEST_SYNC = $(if $(filter -j%,$(MAKEFLAGS)),--output-sync=target)
 
 test:
+	@rm -rf $(TEST_DIR)
+	@$(MAKE) --no-print-directory $(TEST_SYNC) $(TEST_RUNS)
 	@passed=0; failed=0; failures=""; \
 	for test in $(TESTS); do \
-	  echo "=== $$test"; \
-	  if [ ! -f "$$test" ]; then \
-	    echo "$$test is missing"; failed=$$((failed + 1)); failures="$$failures $$test"; \
-	  elif bash "$$test"; then \
+	  if [ "$$(cat $(TEST_DIR)/$$test.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$test"; \
@@ -76,6 +80,19 @@ test:
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Run one test and keep its status for the count, so that a failure stops no other test
+$(TEST_RUNS): test-run/%:
+	@mkdir -p $(dir $(TEST_DIR)/$*)
+	@echo "=== $*"; \
+	start=$$(date +%s); \
+	if [ ! -f "$*" ]; then echo "$* is missing"; status=1; \
+	elif bash $*; then status=0; \
+	else status=1; fi; \
+	echo "=== $* $$([ $$status -eq 0 ] && echo passed || echo FAILED) in $$(( $$(date +%s) - start )) s"; \
+	echo $$status > $(TEST_DIR)/$*.status
+
+.PHONY: $(TEST_RUNS)
 
 model:
 	$(MAKE) -C model
@@ -145,7 +162,7 @@ equivalence-placed-$(1): $(BUILD)/$(1)/equivalence/placed/pass
 $(1)_EARLY_INPUT = $$(if $$(filter $(1),$$(PLACED_LEVELS)),$(LAYOUT_ROOT)/$(1)/$(PLACED_STEP).def,$(BUILD)/$(1)/synth/synth.v)
 
 early-$(1): $$($(1)_EARLY_INPUT)
-	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml --early $$<
+	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
 signoff-$(1): $(BUILD)/$(1)/synth/synth.v final-$(1) $$(if $$(filter $(1),$$(LAYOUT_PARTITIONS)),views-$(1))
 	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $(SIGNOFF_FLAGS)
