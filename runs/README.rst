@@ -85,6 +85,9 @@ synth-6     segment_engine       synthesis           -34.8   -170     n/a    n/a
 synth-7     segment_engine       synthesis           -75.7   -797     n/a    n/a       n/a  9878        50042
 synth-7     ack_merge            synthesis           +69.8   0        n/a    n/a       n/a  5468        14674
 synth-7     dso_scheduler (own)  synthesis           +153.6  0        n/a    n/a       n/a  2665        10942
+route-15    segment_engine       final               +3.6    0        +9.6   0         0    7369        52053
+top-7       dso_scheduler (own)  final               +112.7  0        +8.2   0         0    3051        23202
+flat-6      flat, all levels     flat timing         +17.8   0        +8.2   n/a       n/a  n/a         n/a
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -104,4 +107,5 @@ top-4 is top-3 again with its H-tree nets renamed, and its final figures are the
 top-6 is the top of route-14 again with its own clock trees built from BUFx12f and BUFx16f alone, and flat-5 the flat timing on route-14 and top-6 (see signoff-12).
 signoff-12 and signoff-13 were stopped early on the top (see signoff-12), and have no row.
 synth-5, synth-6 and synth-7 are the segment engine synthesized at PACKER_LANES 2, 3 and 4, with the synthesis timer's figures and the area of the SRAMs included. synth-7 also holds the merge partition and the top, synthesized at the same commit, and the top's own area leaves out the partitions (see synth-5).
+route-15 is the segment engine at two lanes, and its merge partition is route-14's, whose inputs did not change. top-7 is the top around them, flat-6 the flat timing and clock report on route-15 and top-7, and boundary-1 (no row) the boundary table on the same layouts (see route-15).
 handoff-1 compares the top's timing views of top-6 with flat timing on route-14 and top-6, and has no row.
