@@ -16,6 +16,13 @@ try:
 except NameError:
     blocks = ""
 
+
+# Stop with a non-zero status. Under the viewer's batch mode, sys.exit with a message
+# exits with 0 and prints nothing, so make would take a failed stream for a good one.
+def fail(message):
+    print(f"ERROR: {message}", file=sys.stderr, flush=True)
+    sys.exit(1)
+
 print(f"Streaming {design} from {routed_def}", flush=True)
 
 options = db.LoadLayoutOptions()
@@ -55,7 +62,7 @@ layout = db.Layout()
 layout.read(routed_def, options)
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"The DEF holds no cell {design}")
+    fail(f"The DEF holds no cell {design}")
 
 # Place each partition from the DEF's own location and orientation. The reader finds no
 # macro for a partition's abstract and puts a turned or mirrored partition at its location
@@ -84,17 +91,17 @@ if block_names:
         matches = [key for key, (name, x, y, orient) in components.items()
                    if name == master and abs(x - location.x) < 1e-3 and abs(y - location.y) < 1e-3]
         if len(matches) != 1:
-            sys.exit(f"No single DEF component of {master} at {location}")
+            fail(f"No single DEF component of {master} at {location}")
         name, x, y, orient = components.pop(matches[0])
         if orient not in orientations:
-            sys.exit(f"Orientation {orient} of {matches[0]} is not handled")
+            fail(f"Orientation {orient} of {matches[0]} is not handled")
         turn = db.DTrans(orientations[orient], 0, 0)
         width, height = sizes[master]
         corner = turn * db.DBox(0, 0, width, height)
         inst.dcplx_trans = db.DCplxTrans(db.DTrans(orientations[orient], x - corner.left, y - corner.bottom))
         print(f"Placed {matches[0]} ({master}, {orient}) with {inst.dcplx_trans}")
     if components:
-        sys.exit(f"DEF components of partitions left unplaced: {sorted(components)}")
+        fail(f"DEF components of partitions left unplaced: {sorted(components)}")
 
 # Clear every cell but the top and the vias, then read the cells' layouts over them
 for cell in layout.each_cell():
@@ -117,7 +124,7 @@ for entry in blocks.split():
     part.read(file)
     part_top = part.cell(name)
     if part_top is None or layout.cell(name) is None:
-        sys.exit(f"No cell {name} in {file} or in the DEF")
+        fail(f"No cell {name} in {file} or in the DEF")
     for cell in part.each_cell():
         if cell.cell_index() != part_top.cell_index() and cell.name not in kit_cells and not re.match(empty, cell.name):
             cell.name = f"{name}_{cell.name}"
@@ -126,7 +133,7 @@ for entry in blocks.split():
     layout.cell(name).ghost_cell = True
     layout.read(renamed, skip_existing)
     if layout.cell(name).is_empty():
-        sys.exit(f"Partition {name} stayed empty")
+        fail(f"Partition {name} stayed empty")
 
 # Keep the design's tree alone
 final = db.Layout()
@@ -144,9 +151,9 @@ for cell in final.each_cell():
             missing.append(cell.name)
 orphans = [cell.name for cell in final.each_cell() if cell.name != design and cell.parent_cells() == 0]
 if missing:
-    sys.exit(f"No layout for {len(missing)} cells, first {missing[0]}")
+    fail(f"No layout for {len(missing)} cells, first {missing[0]}")
 if orphans:
-    sys.exit(f"Cells outside the design's tree: {orphans[:5]}")
+    fail(f"Cells outside the design's tree: {orphans[:5]}")
 
 final.write(out)
 print(f"Wrote {out} with {final.cells()} cells, database unit {final.dbu} um")
