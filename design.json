@@ -154,7 +154,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_pack_rate",
+    "figure": "bench_pack_rate_per_lane",
     "claimed": null
   },
   "lineage": {

@@ -1,6 +1,6 @@
 // Segment engine smoke test
 module segment_tb #(
-  parameter int PACKER_LANES = 4,
+  parameter int PACKER_LANES = 2,
   parameter int SEED = 1
 );
 
@@ -11,6 +11,8 @@ module segment_tb #(
   localparam int RANDOM_DESCRIPTORS = 1200;
   localparam int LIMIT_DESCRIPTORS = 800;
   localparam int STALL_CYCLES = 40000;
+  localparam int NDBPS_MCS7 = 1170;
+  localparam int BACKGROUND_LENGTH = 100;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -21,6 +23,7 @@ module segment_tb #(
   logic [AC_COUNT-1:0][AC_CFG_BITS-1:0] cfg_ac;
   logic [TIMING_CFG_BITS-1:0] cfg_timing;
   logic tick_us = 1'b0;
+  logic [SEG_SUBS-1:0] cca_busy = '0;
   logic dwr_valid = 1'b0;
   logic dwr_marker = 1'b0;
   logic [1:0] dwr_sub = '0;
@@ -71,7 +74,7 @@ module segment_tb #(
     .cfg_timing(cfg_timing),
     .cfg_sub_enable(4'hF),
     .tick_us(tick_us),
-    .cca_busy(4'h0),
+    .cca_busy(cca_busy),
     .nav_valid(1'b0),
     .nav_mask(4'h0),
     .nav_us(16'd0),
@@ -158,6 +161,34 @@ module segment_tb #(
     if (release_valid) begin
       release_count <= release_count + 1;
       last_release_sn <= release_sn;
+    end
+  end
+
+  // Watch packing against the lane count, and the freeze of every aggregate that requests
+  // No more descriptors are packed in a cycle than there are lanes or building subchannels. A
+  // subchannel reports no building while its request is raised and for seven cycles after it.
+  int freeze_left[SEG_SUBS];
+  int lane_breaks = 0;
+  int freeze_breaks = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (int'(packed_count) > PACKER_LANES || int'(packed_count) > $countones(building)) begin
+        lane_breaks++;
+        if (lane_breaks <= 5) begin
+          $display("FAIL cycle %0d: %0d packed with %0d lanes and building %b", cycle, packed_count,
+                   PACKER_LANES, building);
+        end
+      end
+      for (int k = 0; k < SEG_SUBS; k++) begin
+        if (building[k] && (txop_request[k] || freeze_left[k] > 0)) begin
+          freeze_breaks++;
+          if (freeze_breaks <= 5) begin
+            $display("FAIL cycle %0d: subchannel %0d building while frozen", cycle, k);
+          end
+        end
+        freeze_left[k] <= txop_request[k] ? 7 : (freeze_left[k] > 0 ? freeze_left[k] - 1 : 0);
+      end
     end
   end
 
@@ -415,6 +446,67 @@ module segment_tb #(
       waited++;
     end
     wait_cycles(4);
+  endtask
+
+  // Used bits of an aggregate: SERVICE bits, then each MPDU with its delimiter rounded up to 4 bytes
+  function automatic int aggregate_bits(input int lengths[$]);
+    int bits;
+    bits = 16;
+    foreach (lengths[index]) begin
+      bits += 8 * (((lengths[index] + 4 + 3) / 4) * 4);
+    end
+    return bits;
+  endfunction
+
+  // Grant one subchannel alone and check its command at MCS 7, 20 MHz, one stream
+  // The common end is the aggregate's own total, so the pad is what that total leaves over.
+  task automatic send_aggregate(input int sub, input int station, input int lengths[$], input string label);
+    int bits;
+    int symbols;
+    bits = aggregate_bits(lengths);
+    symbols = (bits + NDBPS_MCS7 - 1) / NDBPS_MCS7;
+    exchange(sub, SEG_SUBS'(1) << sub, '0, SEG_SUBS'(1) << sub, symbols, station, 7, 0, symbols,
+             (symbols * NDBPS_MCS7 - bits) / 8, lengths.size(), label);
+  endtask
+
+  // Complete a station's MPDUs before a window start and count what completes
+  // The bitmap is empty, so an MPDU at or past the window start would be re-armed and not counted.
+  task automatic acknowledge(input int station, input int sub, input int window_start, input int expected,
+                             input string label);
+    int done_before;
+    int acked_before;
+    done_before = done_by_station[station];
+    acked_before = acked_count;
+    send_retry_list(station, window_start, sub, '0);
+    wait_cycles(2 * expected + 10);
+    check({label, " completions"}, done_by_station[station] - done_before, expected);
+    check({label, " acknowledged"}, acked_count - acked_before, expected);
+  endtask
+
+  task automatic wait_request(input int sub, input string label);
+    int waited;
+    waited = 0;
+    while (!txop_request[sub] && waited < 4000) begin
+      next_cycle();
+      waited++;
+    end
+    check({label, " request raised"}, txop_request[sub], 1);
+  endtask
+
+  // Free the busy subchannels of a background set and send each one's aggregate
+  task automatic send_background(input logic [SEG_SUBS-1:0] subs, input int stations[SEG_SUBS],
+                                 input int counts[SEG_SUBS], input string label);
+    cca_busy &= ~subs;
+    for (int k = 0; k < SEG_SUBS; k++) begin
+      if (subs[k]) begin
+        int lengths[$];
+        for (int index = 0; index < counts[k]; index++) begin
+          lengths.push_back(BACKGROUND_LENGTH);
+        end
+        send_aggregate(k, stations[k], lengths, $sformatf("%s on subchannel %0d", label, k));
+        acknowledge(stations[k], k, counts[k], counts[k], $sformatf("%s on subchannel %0d", label, k));
+      end
+    end
   endtask
 
   initial begin
@@ -693,9 +785,7 @@ module segment_tb #(
       $display("FIGURE segment_pack_rate %0.3f over %0d cycles with %0d lanes",
                real'(packed_total) / real'(window), window, PACKER_LANES);
       check("packing window of at least 32 cycles", window >= 32, 1);
-      if (PACKER_LANES == SEG_SUBS) begin
-        check("one descriptor per subchannel per cycle", packed_total, 4 * window);
-      end
+      check("one descriptor per lane per cycle", packed_total, PACKER_LANES * window);
     end
 
     // Random traffic until every descriptor has completed
@@ -940,6 +1030,174 @@ module segment_tb #(
     end
     check("one release per drop under changing limits", release_count, dropped_count);
     $display("all random traffic: %0d acknowledged, %0d dropped", acked_count, dropped_count);
+
+    // Lane rotation cases under the longest-PPDU limit
+    // Background subchannels keep their medium busy, so that they pack without requesting and keep
+    // the lanes turning between subchannels. Every MPDU is 20 MHz, MCS 7 and one stream.
+    for (int ac = 0; ac < AC_COUNT; ac++) begin
+      cfg_ac[ac][C_TXOP_LIMIT +: SYM_BITS] = '0;
+    end
+    wait_cycles(20);
+
+    // Freeze an aggregate behind its request while the other subchannels pack
+    // Three MPDUs of station 80 are packed before the medium of subchannel 0 goes idle. Four more
+    // arrive while the request is raised and must wait for the next aggregate.
+    $display("Lane rotation: an aggregate frozen by its request");
+    begin
+      int frozen_lengths[$] = '{1201, 333, 77};
+      int later_lengths[$] = '{450, 1999, 18, 640};
+      int grown_lengths[$];
+      int background_station[SEG_SUBS] = '{0, 81, 82, 83};
+      int background_count[SEG_SUBS] = '{0, 0, 0, 0};
+      cca_busy = 4'b1111;
+      foreach (frozen_lengths[index]) begin
+        write_descriptor(0, 80, 0, index, frozen_lengths[index], 7);
+      end
+      wait_cycles(20);
+      cca_busy[0] = 1'b0;
+      wait_request(0, "frozen aggregate");
+
+      // Write behind the raised request, between background descriptors
+      for (int index = 0; index < 20; index++) begin
+        if (index < later_lengths.size()) begin
+          write_descriptor(0, 80, 0, frozen_lengths.size() + index, later_lengths[index], 7);
+        end
+        for (int k = 1; k < SEG_SUBS; k++) begin
+          write_descriptor(k, background_station[k], 0, background_count[k], BACKGROUND_LENGTH, 7);
+          background_count[k]++;
+        end
+      end
+      check("request still raised after the writes", txop_request[0], 1);
+      send_aggregate(0, 80, frozen_lengths, "frozen aggregate");
+      acknowledge(80, 0, 3, 3, "frozen aggregate");
+
+      // Let the next request fall without a grant, so that the aggregate grows again after its freeze
+      wait_request(0, "aggregate written behind the freeze");
+      write_descriptor(0, 80, 0, 7, 555, 7);
+      write_descriptor(0, 80, 0, 8, 901, 7);
+      for (int k = 1; k < SEG_SUBS; k++) begin
+        write_descriptor(k, background_station[k], 0, background_count[k], BACKGROUND_LENGTH, 7);
+        background_count[k]++;
+      end
+      cca_busy[0] = 1'b1;
+      wait_cycles(8);
+      check("request dropped by a busy medium", txop_request[0], 0);
+      wait_cycles(40);
+      cca_busy[0] = 1'b0;
+      grown_lengths = later_lengths;
+      grown_lengths.push_back(555);
+      grown_lengths.push_back(901);
+      send_aggregate(0, 80, grown_lengths, "aggregate grown after its request fell");
+      acknowledge(80, 0, 9, 6, "aggregate grown after its request fell");
+      send_background(4'b1110, background_station, background_count, "background of the frozen aggregate");
+    end
+
+    // Hold station 85 on subchannel 1 while the lanes turn
+    // The aggregate of station 84 ahead of it goes out. Station 85 opens no aggregate until the hold
+    // is released, and the descriptor of station 84 behind it waits, while the other subchannels
+    // pack and send.
+    $display("Lane rotation: a station held on subchannel 1");
+    begin
+      int first_lengths[$] = '{300, 450};
+      int held_lengths[$] = '{610, 720, 830};
+      int behind_lengths[$] = '{940};
+      int background_station[SEG_SUBS] = '{86, 0, 87, 88};
+      int background_count[SEG_SUBS] = '{0, 0, 0, 0};
+      int held_requests;
+      int held_building;
+      cca_busy = 4'b1101;
+      hold_station[1] = STA_BITS'(85);
+      hold_active[1] = 1'b1;
+      next_cycle();
+      for (int index = 0; index < 20; index++) begin
+        if (index < 2) begin
+          write_descriptor(1, 84, 0, index, first_lengths[index], 7);
+        end else if (index < 5) begin
+          write_descriptor(1, 85, 0, index - 2, held_lengths[index - 2], 7);
+        end else if (index == 5) begin
+          write_descriptor(1, 84, 0, 2, behind_lengths[0], 7);
+        end
+        for (int k = 0; k < SEG_SUBS; k += (k == 0) ? 2 : 1) begin
+          write_descriptor(k, background_station[k], 0, background_count[k], BACKGROUND_LENGTH, 7);
+          background_count[k]++;
+        end
+      end
+      send_aggregate(1, 84, first_lengths, "aggregate ahead of the held station");
+      acknowledge(84, 1, 2, 2, "aggregate ahead of the held station");
+
+      // Watch past the TXOP and AIFS, with more background packing in the first cycles
+      held_requests = 0;
+      held_building = 0;
+      for (int step = 0; step < 3000; step++) begin
+        if (step < 30 && step % 3 == 0) begin
+          for (int k = 0; k < SEG_SUBS; k += (k == 0) ? 2 : 1) begin
+            write_descriptor(k, background_station[k], 0, background_count[k], BACKGROUND_LENGTH, 7);
+            background_count[k]++;
+          end
+        end
+        held_requests += int'(txop_request[1]);
+        held_building += int'(building[1]);
+        next_cycle();
+      end
+      check("cycles with a request on the held subchannel", held_requests, 0);
+      check("cycles building on the held subchannel", held_building, 0);
+      send_background(4'b1101, background_station, background_count, "background of the held station");
+
+      hold_active[1] = 1'b0;
+      send_aggregate(1, 85, held_lengths, "held station after the release");
+      acknowledge(85, 1, 3, 3, "held station after the release");
+      send_aggregate(1, 84, behind_lengths, "descriptor behind the held station");
+      acknowledge(84, 1, 3, 1, "descriptor behind the held station");
+    end
+
+    // Empty a ring again and again while its lane serves the other subchannels
+    // Sixteen MPDUs of station 89 reach subchannel 2 two to seven cycles apart, so that the ring runs
+    // empty at every phase of the lane turns. One MPDU of station 93 then closes the aggregate.
+    $display("Lane rotation: a ring that empties while its lane is away");
+    begin
+      int spaced_lengths[$];
+      int closing_lengths[$] = '{1234};
+      int background_station[SEG_SUBS] = '{90, 91, 0, 92};
+      int background_count[SEG_SUBS] = '{0, 0, 0, 0};
+      int background_subs[3] = '{0, 1, 3};
+      cca_busy = 4'b1111;
+      for (int index = 0; index < 16; index++) begin
+        int k;
+        spaced_lengths.push_back(20 + 13 * index);
+        write_descriptor(2, 89, 0, index, spaced_lengths[index], 7);
+        k = background_subs[index % 3];
+        write_descriptor(k, background_station[k], 0, background_count[k], BACKGROUND_LENGTH, 7);
+        background_count[k]++;
+        wait_cycles(index % 6);
+      end
+      wait_cycles(20);
+      check("nothing left to pack in the emptied ring", building[2], 0);
+      write_descriptor(2, 93, 0, 0, closing_lengths[0], 7);
+      wait_cycles(20);
+      cca_busy[2] = 1'b0;
+      send_aggregate(2, 89, spaced_lengths, "aggregate of the emptied ring");
+      acknowledge(89, 2, 16, 16, "aggregate of the emptied ring");
+      send_aggregate(2, 93, closing_lengths, "station after the emptied ring");
+      acknowledge(93, 2, 1, 1, "station after the emptied ring");
+      send_background(4'b1011, background_station, background_count, "background of the emptied ring");
+    end
+
+    // Check that nothing is left or sent twice
+    begin
+      int late_requests;
+      late_requests = 0;
+      for (int step = 0; step < 3000; step++) begin
+        late_requests += int'(txop_request != '0);
+        next_cycle();
+      end
+      check("cycles with a request after the rotation cases", late_requests, 0);
+    end
+    for (int station = 80; station <= 93; station++) begin
+      check($sformatf("completions of station %0d after the rotation cases", station), done_by_station[station],
+            written_by_station[station]);
+    end
+    check("cycles packing more than the lanes or building subchannels", lane_breaks, 0);
+    check("cycles building while frozen", freeze_breaks, 0);
 
     $display("%0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin
