@@ -15,8 +15,8 @@ design as it stands, the row says so, and the miss stays listed among the testbe
 until the run passes. The outcomes given come from one pass of ``make test`` on the RTL of commit
 a2e26fc, in which all eleven top-testbench runs in Verilator and every unit testbench passed. The
 models were not run again for these outcomes. Rows L1 to L6 give the outcome of test=workload in
-Verilator on the RTL of commit 0eeab46, and of the segment unit testbench there at two, three and
-four lanes.
+Verilator on the RTL of commit 0eeab46 with the testbench of the release run (release-1), and of
+the segment unit testbench there at two, three and four lanes.
 
 .. list-table::
    :header-rows: 1
@@ -261,9 +261,8 @@ four lanes.
      - The goal is stated per lane (at least 0.97 descriptors a lane and cycle), so every lane
        count can meet it, and PACKER_LANES is set by the sizing rule alone, to 2.
      - Fixed
-     - Runs synth-5 to synth-7, and test=workload (FIGURE pack_rate_per_lane). On commit 0eeab46
-       the run read 8.0 descriptors a cycle, 1.0 a lane, but failed, because its check still
-       held the block to the old goal of 15.5.
+     - Runs synth-5 to synth-7, and test=workload, which reads 8.0 descriptors a cycle, 1.000 a
+       lane (FIGURE pack_rate_per_lane), and fails below 0.97.
    * - F3
      - 80 MHz, MCS 9, three streams: 980 x 3 x 8 x 5/6 = 19,600 bits a symbol, but a table that
        rounds each stream down first gives 3 x 6,533 = 19,599. Fourteen MPDUs of 16,383 bytes and
@@ -379,7 +378,7 @@ four lanes.
        timeout reopens every subchannel in the same cycle. The run fails below 32 cycles.
      - Fixed
      - test=workload: PERF_CYCLES 120 and PERF_PACKED 960 over its two windows, and every aggregate
-       after the timeouts with 32 MPDUs. The run failed only on its old goal of 15.5 (see F2).
+       after the timeouts with 32 MPDUs.
    * - L2
      - A ring write in its subchannel's turn empties that subchannel's decision five cycles after
        the write reaches the ring, but PERF_CYCLES leaves out the cycle in which the write reaches
