@@ -165,7 +165,7 @@ early-$(1): $$($(1)_EARLY_INPUT)
 	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml --early $$< --out $(BUILD)/signoff/$(1).early
 
 signoff-$(1): $(BUILD)/$(1)/synth/synth.v final-$(1) $$(if $$(filter $(1),$$(LAYOUT_PARTITIONS)),views-$(1))
-	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $(SIGNOFF_FLAGS)
+	signoff run -j $(SIGNOFF_CORES) signoff/$(1).toml $$(SIGNOFF_FLAGS)
 
 .PHONY: synth-$(1) equivalence-$(1) equivalence-placed-$(1) early-$(1) signoff-$(1)
 endef
