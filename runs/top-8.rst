@@ -16,7 +16,7 @@ Two trials with ``signoff run --only ir`` on the same layout, changing only the 
 showed that the bumps were not the cause:
 
 ========================================  ============  ============
-Bump feed points                          VDD drop      VSS drop
+Bump feed points, ``--only ir``           VDD drop      VSS drop
 ========================================  ============  ============
 43.2 um grid, as in top-6 (signoff-17)    1.644%        passed
 43.2 um grid, centred on the die          1.644%        passed
@@ -33,8 +33,8 @@ Nothing else changed, and the layout was rebuilt from the floorplan at 8 threads
 =====================================  ============  ============
 Figure                                 top-7         top-8
 =====================================  ============  ============
-Static drop, VDD                       1.644%        0.829%
-Static drop, VSS                       under 1.5%    0.732%
+Static drop, VDD                       1.644%        0.907%
+Static drop, VSS                       under 1.5%    0.955%
 Setup WNS at SS (own cells)            +112.7 ps     +86.6 ps
 Hold WNS at FF                         +8.2 ps       +8.0 ps
 Cells as routed                        23,202        22,874
@@ -42,8 +42,10 @@ Hold cells, share of area              6.38%         5.49%
 Router violations                      0             0
 =====================================  ============  ============
 
-The worst VDD point moved to a leaf buffer of the top's own tree in the north region, and the worst
-VSS point to the top's assignment SRAM. On top-8 flat timing (flat-7, ``runs/flat-7.txt``) meets in
+The drop figures of top-8 are those of its full sign-off run (signoff-18, SIGNOFF PASS), whose
+workload activity comes from the gate-level run. An ``--only ir`` trial on the same layout before it
+read 0.83% and 0.73%, with the worst points in the top's own cells. In signoff-18 the worst VDD
+point is still at u_segment2 and the worst VSS point at u_segment0, both well inside the top's 1.5%. On top-8 flat timing (flat-7, ``runs/flat-7.txt``) meets in
 every mode and corner, +17.8 ps setup at SS and +9.2 ps hold at FF. The clock report passes 12 of
 12: taps within 5.4 ps at SS and 3.0 ps at FF, every level 299.6 to 301.0 ps below its tap, the
 latest flop 490.7 ps from the root, skew 43.7 ps at SS and 37.0 ps at FF. The boundary table
