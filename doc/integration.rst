@@ -6,11 +6,10 @@ point SoC, which holds one instance on its 320 MHz radio. It runs on the core cl
 and on the AHB-Lite clock hclk at 400 MHz, which is asynchronous to clk, and it is built in the ASAP7
 PDK. Inside its outline the top places four segment engines in the corners, the acknowledgment merge
 partition at the centre and 21 SRAMs in all. Signals are routed on M1 to M7 and the supply mesh on M8
-and M9. The outline is 330.80 x 339.66 um (top-6), and the block holds 247,504 cells as placed
-(route-14).
+and M9. The outline is 314.60 x 314.82 um (top-8), and the block holds 210,294 cells as placed
+(route-15 and top-8).
 
-Every layout figure in these notes names the run that produced it. Those runs were made with four
-packer lanes, before commit db0650e set PACKER_LANES to 2. The ports and their behaviour are
+Every layout figure in these notes names the run that produced it. The ports and their behaviour are
 specified in *Ports, formats and registers*, and the reasons behind the floorplan, the clock tree and
 the budgets are given in the specification.
 
@@ -97,19 +96,19 @@ and below its tap every level holds the mean clock arrival of its port registers
 5% on-chip variation.
 
 =================================================  ==================  ==================
-Insertion (clock report of top-6)                  SS                  FF
+Insertion (clock report of flat-7)                 SS                  FF
 =================================================  ==================  ==================
-Root to each of the five partition taps            128.6 to 134.8 ps   89.3 to 91.0 ps
-Each level, tap to the mean of its port registers  300.7 to 307.9 ps   not reported
-Root to the registers, midway early to late        413.2 to 460.4 ps   258.5 to 290.2 ps
-Root to the latest flop (limit 600 ps)             496.4 ps            312.1 ps
-Skew over 46,889 registers (limit 100 ps)          47.3 ps             31.7 ps
+Root to each of the five partition taps            128.5 to 134.0 ps   87.3 to 90.3 ps
+Each level, tap to the mean of its port registers  299.6 to 301.0 ps   not reported
+Root to the registers, midway early to late        412.3 to 456.0 ps   252.2 to 289.2 ps
+Root to the latest flop (limit 600 ps)             490.7 ps            310.4 ps
+Skew over 40,209 registers (limit 100 ps)          43.7 ps             37.0 ps
 =================================================  ==================  ==================
 
 The Liberty of the block gives its clk pin the insertion from the pin to the registers at each
 corner, as a minimum and a maximum clock tree path. Take that insertion as the latency of the pin
 when you build the chip's tree, so that the chip registers that exchange data with the block are
-clocked together with the registers inside it, about 430 ps after the clk pin at SS (top-6). Every
+clocked together with the registers inside it, about 430 ps after the clk pin at SS (flat-7). Every
 port budget below counts from the mean clock arrival at the block's own registers. Any difference
 between the clock of your register at a port and that mean therefore comes out of your share, for
 setup and for hold alike.
@@ -255,9 +254,9 @@ register may take, wire and setup included, before the next edge. The minimum of
 output may change right after the edge, so your path from the pin must cover the hold time of your
 register and any lateness of its clock against the block.
 
-The thinnest margin at a port is hold at the block-ack inputs. In flat timing ba_data meets hold
-at FF by 0.8 ps (flat-5), so a ba_data bit that changes before the mean clock arrival at the block's
-registers will fail.
+The thinnest margin at a port is hold at the inputs. In flat timing the worst input, hwdata[31],
+meets hold at FF by 10.5 ps (boundary-2) when it changes at the mean arrival of hclk at the block's
+registers, so keep to the minimum of 0 ps at every input.
 
 The block closed these budgets in its sign-off with every input driven by a BUFx2_ASAP7_75t_L and
 every output loaded with 10 fF, in both modes. The arcs of its Liberty are tables over input slew
@@ -287,21 +286,22 @@ Scan bits   Level           Chains               Clock
 The segment chains run from segment 0 to segment 3. Chains shift at 100 MHz on both clocks, so you
 must pulse hclk together with clk during shift to move bit 116. Hold rst_n and hresetn high
 throughout shift, since shift mode is timed and simulated with both resets inactive. No chain mixes
-clocks or crosses between levels, and each holds at most 512 flops. The longest chain held 406 flops
-in route-14. The SRAMs are not in the chains.
+clocks or crosses between levels, and each holds at most 512 flops. The longest, in the top,
+holds 405 flops (top-8). The SRAMs are not in the chains.
 
 Power
 -----
 
 The top grid is a mesh of VDD and VSS straps on M8 and M9, 2.0 um wide at a pitch of 10.8 um for
 each rail, so the straps of the two rails alternate every 5.4 um. The LEF abstract gives these
-straps as the supply pins of the block. Straps on M7, M6 and M5 at the same pitch carry the supply
-down to the M5 supply pins of the partitions, which have M1 rails and M5 straps of their own.
+straps as the supply pins of the block. Straps on M7 and M6 at half that pitch (5.4 um for each
+rail) and on M5 at 10.8 um carry the supply down to the M5 supply pins of the partitions, which
+have M1 rails and M5 straps of their own.
 
 The static IR analysis fed the top grid from 16 um micro-bumps on a 43.2 um grid for each rail, the
 VSS grid offset by half a pitch in both directions, 30.5 um between neighbouring bumps. On the die
-of top-6 these are 64 VDD bumps (8 x 8, the first centred 10.8 um from the west and south edges)
-and 49 VSS bumps (7 x 7, the first at 32.4 um). Each bump feeds every M9 strap of its rail that it
+of top-8 these are 49 bumps for each rail (7 x 7), the first VDD bump centred 10.8 um from the west
+and south edges and the first VSS bump at 32.4 um. Each bump feeds every M9 strap of its rail that it
 overlaps. ``scripts/bump_sources.py`` writes these feed points into
 ``signoff/dso_scheduler.bumps.toml`` from the final DEF of the top (``make bump-sources``). If your
 bumps stand elsewhere, run the analysis again with your own feed points.
@@ -313,53 +313,78 @@ at the bumps, so the drop in your package and bumps comes on top of it.
 =================================================  =====  ==================
 Level                                              Share  Measured
 =================================================  =====  ==================
-Top grid, from the bumps to the partitions         1.5%   1.41% (signoff-14)
-Segment engine grid, from its M5 pins to a cell    1.0%   0.43% (signoff-11)
-Merge partition grid, from its M5 pins to a cell   1.0%   0.34% (signoff-10)
+Top grid, from the bumps to the partitions         1.5%   0.96% (signoff-18)
+Segment engine grid, from its M5 pins to a cell    1.0%   0.57% (signoff-15)
+Merge partition grid, from its M5 pins to a cell   1.0%   0.34% (signoff-16)
 Total on each rail                                 2.5%
 =================================================  =====  ==================
 
 The SRAMs are taken at an estimated 1.2 mW for each 256x64, 2.0 mW for each 256x128 and 0.8 mW for
 each 256x32, 26.0 mW for all 21. Cell power comes from the activity of the workload run of the
-testbench at the typical corner. The block then draws 104.7 mW, 100.9 mW of it in the partitions and
-SRAMs (signoff-14). Because it rests on the estimated SRAM power, this figure is an estimate too.
+testbench at the typical corner. The block then draws 102.2 mW, 98.4 mW of it in the partitions and
+SRAMs (signoff-18). Because it rests on the estimated SRAM power, this figure is an estimate too.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final databases of all three levels into
-``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` from the final databases of all three
+levels, and brings those databases and the flat views up to date first. LEVEL stands for
+dso_scheduler, segment_engine and ack_merge.
 
-=================  ===========================================================================
-View               Contents
-=================  ===========================================================================
-GDS                The block with both partitions and the SRAMs merged, and each partition
-                   alone. The SRAMs are empty cells, because the kit has no layout for them.
-LEF                Abstract of the block, with its signal pins, obstructions on M1 to M7 and
-                   supply pins on M8 and M9
-Liberty            The block at SS, TT and FF, each corner written alone with the clock
-                   propagated through the built tree on extracted wires, and the partitions'
-                   own views
-Netlists           The final netlist of every level and the hierarchical netlist of the block
-SPEF               Every level at each extraction corner of the flow
-SDC                The constraints of the block in the functional and the shift mode
-Partition budgets  The budgets at the ports of the partitions
-=================  ===========================================================================
+==========================  ====================================================================
+File                        Contents
+==========================  ====================================================================
+``LEVEL.gds``               Final layout of each level as streamed by the flow, the block with
+                            both partitions merged. The SRAMs are empty cells, because the kit
+                            has no layout for them.
+``dso_scheduler.lef``       Abstract of the block, with its signal pins, obstructions on M1 to
+                            M7 and supply pins on M8 and M9
+``LEVEL_SS.lib`` (TT, FF)   Timing views of the block and of both partitions. The block's are
+                            written one corner at a time, with the clock propagated through the
+                            built tree on extracted wires.
+``LEVEL.v``                 Final netlist of each level
+``dso_scheduler.hier.v``    The three final netlists joined, one module each
+``LEVEL.spef``              Parasitics of each level from the final extraction. The kit has
+                            one set of extraction rules, which the flow and the sign-off read at
+                            SS, TT and FF alike.
+``LEVEL.func.sdc`` (shift)  Constraints of each level and mode, the partitions' with their port
+                            budgets, resolved so that each file reads alone
+``liberty_vs_flat.txt``     The block's SS and FF views against flat timing at its ports
+``MANIFEST.txt``            Every file with its size, checksum, source and whether it is an
+                            estimate, and the commit and source databases it was written from
+==========================  ====================================================================
 
 The SRAMs have a typical timing view only, derated by 10% at every corner, and their power is an
-estimate, so every view and figure that rests on them is an estimate as well. The manifest in the
-folder names the source database and commit of each file and marks the estimates.
+estimate, so every view and figure that rests on them is an estimate as well. The manifest marks
+these files.
+
+The timing views keep the 5% on-chip variation derates in their setup and hold arcs, but leave
+them out of their clock-to-output arcs (handoff-1). Time the views with the early and late derates
+of the block's constraints (0.95 and 1.05) on cell delays, as the top times its partitions' views.
+Without them, every clock-to-output arc reads about 5% short at SS and 5% long at FF, which is
+optimistic for setup and for hold at your registers.
 
 Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing reads the final netlist and extracted parasitics of every level and times the whole
-block in both modes at SS and FF (``make flat-timing``). In flat-5 it met everywhere, with a worst
-setup slack of +4.5 ps at SS and a worst hold slack of +0.8 ps at FF. Two run records in ``runs/``
-compare the views with flat timing on the layouts of route-14 and top-6. The record of run
-boundary-1 holds the boundary table, which sets the partition views in the top against flat timing
-on every path between levels. The record of run handoff-1 holds the port table, which sets the
-Liberty of the block against flat timing at each interface, setup at SS and hold at FF.
+block in both modes at SS and FF (``make flat-timing``). In flat-7 it met everywhere, with a worst
+setup slack of +17.8 ps at SS and a worst hold slack of +9.2 ps at FF.
+
+The boundary table of boundary-2 sets the partition views in the top against flat timing on every
+path between levels. No section of it reads the views more than 0.2 ps optimistic, and no single
+partition pin more than 2.3 ps.
+
+The port table (``liberty_vs_flat.txt``) sets the block's SS and FF views against flat timing of
+the same layouts at the data ports of each interface, setup at SS and hold at FF. On the layouts of
+route-15 and top-8, with the derates applied, the views agree with flat timing to within 1.3 ps at
+every interface, each time on the pessimistic side (release-2, kept in the run records as
+handoff-2).
+
+The top's own timing, with the partitions' views, reads its output ports up to 30.9 ps (setup) and
+17.9 ps (hold) better than flat timing does (boundary-2), because the output budget's reference
+register there shares the top's clock tree with the launching register. The block's Liberty and
+flat timing agree, so judge your side of each port from the Liberty or from flat timing.
 
 Limits on software and neighbours
 ---------------------------------
