@@ -77,4 +77,5 @@ The scan shift simulation of the final netlists passed 25, 13 and 118 checks, th
 passed, and the target checks passed at every level with every bad case refused. ``signoff run
 --only slack,electrical`` passed on both partitions (segment engine +5.5 ps setup, +9.3 ps hold;
 merge partition +6.8 ps, +8.7 ps) and on the top (+123.7 ps, +7.1 ps). The full sign-off runs of
-these layouts belong to the release run (see release-1).
+these layouts are signoff-15 to signoff-17 (see top-8, where signoff-17 failed the top grid's
+static drop) and those of release-2.
