@@ -266,6 +266,73 @@ rst_n and hresetn reach only the clear and set pins of their synchronizers, whic
 to within 1.25 ns of each pin with no hold check, so you can drive them from any clock. scan_en is
 held constant in each mode (low in function mode, high in shift mode) and is not timed as data.
 
+Budgeting the outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+Budget your paths from the block's outputs against the clock-to-output arcs of its Liberty, timed
+from the clk or hclk pin with the block's derates on cell delays (see Hand-off views). The block
+leaves you at least the share in the table above at every output. The arcs tell you how much it
+leaves you beyond that share, and so does flat timing of the block, which you cannot load into your
+own timing but which agrees with the arcs. The slack that the block's own timing reads at its
+outputs overstates that margin, so never budget against it.
+
+The readings differ in the clock path that they credit. An output budget counts from the block's
+register nearest the mean clock arrival, and the timer credits the clock path that this register
+shares with the launching register. The block's own steps and its sign-off time the top with its
+partitions as timing views, so that register is one of the top's own. It shares the top's own tree
+with every clk output register at least down to the first buffer below the pad stages, and the timer
+credits 36.2 ps at SS and 21.7 to 31.5 ps at FF. Flat, the register lies in a partition and shares
+only the H-tree's root buffer, which gives 5.9 ps at SS and 2.9 ps at FF. Your own register shares
+no more with the block's output registers than your tree up to the block's clock pin, and the
+Liberty's arcs, which start at that pin, leave exactly that credit to your timer. On the layouts of
+route-15 and top-8 the arcs agree with flat timing to within 1.3 ps at every output interface, each
+time on the pessimistic side (handoff-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 20 22
+
+   * - Interface
+     - Ports
+     - Liberty, latest at SS / earliest at FF
+     - Flat, setup at SS / hold at FF
+     - Top alone, setup at SS / hold at FF
+   * - Descriptor
+     - desc_ready
+     - 917.1 / 324.7 ps
+     - +144.6 / +37.5 ps
+     - +175.5 / +67.0 ps
+   * - Block ack
+     - ba_ready
+     - 797.0 / 348.2 ps
+     - +313.9 / +61.1 ps
+     - +344.8 / +80.7 ps
+   * - Transmit commands
+     - phy_tx_valid, phy_tx_cmd
+     - 823.4 / 308.3 ps
+     - +163.2 / +21.1 ps
+     - +194.1 / +40.7 ps
+   * - AHB-Lite
+     - hreadyout, hresp, hrdata
+     - 286.1 / 99.3 ps
+     - +1,167.5 / +39.0 ps
+     - +1,167.5 / +39.0 ps
+
+The Liberty columns give the clock to output from the clock pin with no port delay (handoff-2). The
+slacks are those of the worst path of each interface against the budgets above, in the functional
+mode with the block's uncertainty and 5% on-chip variation. The worst of each slack column, +144.6
+and +21.1 ps flat against +175.5 and +39.0 ps in the top alone, are those of boundary-2. The slacks
+of each interface were timed again on the same databases, those of release-2, in the two sessions
+that the boundary table uses (outputs-1, ``make output-ports``). At every clk output the top alone reads setup 30.9 ps better than flat
+timing and hold 19.6 ps better (29.5 ps at desc_ready), nearly all of it the credit above.
+Boundary-2 gives a difference of 17.9 ps for hold because it sets the worst path of the top alone,
+an AHB-Lite output, against the worst flat path, a transmit command. Path by path the difference is
+larger. hclk clocks no register outside the top, so both readings of the AHB-Lite outputs count from
+the same register and agree.
+
+At the transmit commands, for example, your path from the pins to your registers may take its 625 ps
+share and 163.2 ps more at SS, and phy_tx_valid holds 21.1 ps past your hold minimum at FF. The top
+alone would promise 194.1 and 40.7 ps.
 Scan
 ----
 
@@ -381,10 +448,9 @@ route-15 and top-8, with the derates applied, the views agree with flat timing t
 every interface, each time on the pessimistic side (release-2, kept in the run records as
 handoff-2).
 
-The top's own timing, with the partitions' views, reads its output ports up to 30.9 ps (setup) and
-17.9 ps (hold) better than flat timing does (boundary-2), because the output budget's reference
-register there shares the top's clock tree with the launching register. The block's Liberty and
-flat timing agree, so judge your side of each port from the Liberty or from flat timing.
+The top's own timing, with the partitions as views, reads the block's output ports better than
+flat timing does. Budgeting the outputs, under Port budgets, gives the figures and says which of
+them to budget against.
 
 Limits on software and neighbours
 ---------------------------------

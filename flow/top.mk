@@ -126,4 +126,17 @@ boundary-table: $(FLAT_VIEWS) $(BOUNDARY_VIEWS) scripts/boundary_paths.tcl scrip
 	done; done
 	tclsh scripts/boundary_table.tcl $(BOUNDARY_DIR) $(FLAT_DIR)/boundary_table.txt
 
-.PHONY: boundary-table bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
+# Worst path of each output interface, the top with the partitions' views against flat timing,
+# in the same sessions as the boundary table
+output-ports: $(FLAT_VIEWS) $(BOUNDARY_VIEWS) scripts/output_ports.tcl
+	@mkdir -p $(BOUNDARY_DIR)
+	@for corner in $(LAYOUT_CORNERS); do for session in views flat; do \
+	  echo "output ports, $$session at $$corner"; \
+	  $(call flat_env,$(TOP_LEVEL),$(FLAT_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL).func.sdc) FLAT_CORNER=$$corner \
+	    BOUNDARY_SESSION=$$session BOUNDARY_DIR=$(abspath $(BOUNDARY_DIR)) \
+	    $(PNR) scripts/output_ports.tcl > $(BOUNDARY_DIR)/outputs_$${session}_$$corner.log 2>&1 \
+	    || { tail -20 $(BOUNDARY_DIR)/outputs_$${session}_$$corner.log; exit 1; }; \
+	done; done
+	@grep -h ' slack ' $(BOUNDARY_DIR)/outputs_*.rpt
+
+.PHONY: output-ports boundary-table bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
