@@ -56,6 +56,7 @@ help:
 	@echo "make early            early sign-off of every level (early-LEVEL)"
 	@echo "make signoff          release run: every level to GDS, sign-off, own checks and hand-off, outside CI"
 	@echo "make handoff          hand-off views of the routed block in build/handoff"
+	@echo "make checks-eco       the checks and hand-off views of the ECO'd top (flat-timing-eco and the rest)"
 	@echo "make ci               the CI run after its installs"
 
 # Tests, each with its own status, so that make -j runs them side by side
@@ -221,6 +222,37 @@ scan-shift-final: netlists-final
 
 four-state:
 	bash tools/four_state.sh
+
+# The same checks and hand-off views on the ECO'd top, from its own layout folder and the patched
+# RTL, each into output folders of its own. The partitions are those of the release.
+ECO_TOP_DIR = $(LAYOUT_ROOT)/dso_scheduler_eco
+ECO_RTL_ROOT = $(BUILD)/eco/rtl
+ECO_CHECK_VARS = TOP_FINAL_DIR=$(ECO_TOP_DIR) FLAT_DIR=$(LAYOUT_ROOT)/flat_eco \
+  CLOCK_BAD_DIR=$(LAYOUT_ROOT)/clock_bad_eco CLOCK_BAD_STEP=11_final \
+  HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_WORK=$(BUILD)/handoff_eco_work
+ECO_CHECKS = scan-shift-eco four-state-eco flat-timing-eco clock-report-eco clock-report-bad-eco \
+  boundary-table-eco handoff-eco
+
+flat-timing-eco clock-report-eco clock-report-bad-eco boundary-table-eco handoff-eco: %-eco:
+	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
+
+scan-shift-eco: $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_ROOT)/$(level)/11_final.v) $(ECO_TOP_DIR)/11_final.v
+	$(MAKE) --no-print-directory scan-shift-dso_scheduler SCAN_STEP=11_final TOP_FINAL_DIR=$(ECO_TOP_DIR)
+
+four-state-eco: $(ECO_RTL_ROOT)
+	bash tools/four_state.sh $(ECO_RTL_ROOT) $(BUILD)/bench/four_state_eco
+
+# Run them one after another, since most share the flat views, and name every one that fails
+checks-eco:
+	@failed=""; \
+	for target in $(ECO_CHECKS); do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every check of the ECO'd top passed"
+
+.PHONY: checks-eco $(ECO_CHECKS)
 
 ci:
 	.ci/run

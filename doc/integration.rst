@@ -398,6 +398,10 @@ Hand-off views
 levels, and brings those databases and the flat views up to date first. LEVEL stands for
 dso_scheduler, segment_engine and ack_merge.
 
+Where the top has been changed by an ECO on its final layout, ``make handoff-eco`` writes the same
+files into ``build/handoff_eco/``, with the top's taken from its ECO'd layout and the partitions'
+from the release.
+
 ==========================  ====================================================================
 File                        Contents
 ==========================  ====================================================================

@@ -20,6 +20,11 @@ layout_shift_sdc = $(subst .func.sdc,.shift.sdc,$(call layout_sdc,$(1)))
 layout_dir = $(LAYOUT_ROOT)/$(1)
 block_dir = $(LAYOUT_ROOT)/blocks
 
+# Final layout of each level that the checks and the hand-off read. An ECO of the top points
+# TOP_FINAL_DIR at its own folder, which holds the same file names as the top's.
+TOP_FINAL_DIR ?= $(LAYOUT_ROOT)/dso_scheduler
+final_dir = $(if $(filter dso_scheduler,$(1)),$(TOP_FINAL_DIR),$(call layout_dir,$(1)))
+
 # Files that every step of a level reads: the shared set-up, the level's settings and its constraints
 layout_common_inputs = flow/common.tcl flow/$(1).cfg $(call layout_sdc,$(1)) \
   $(wildcard $(call layout_shift_sdc,$(1)) $(dir $(call layout_sdc,$(1)))partition_budgets.sdc)
@@ -101,12 +106,12 @@ define layout_views
 $(block_dir)/$(1)/$(1).lef.inputs: $(call layout_dir,$(1))/11_final.odb flow/abstract.tcl layout-force
 	$$(call layout_stamp,$(call layout_dir,$(1))/11_final.odb flow/abstract.tcl $$(call layout_common_inputs,$(1)),'$$(LAYOUT_VERSION)')
 $(block_dir)/$(1)/$(1).lef: $(block_dir)/$(1)/$(1).lef.inputs
-	$$(call layout_session,$(1),abstract,LAYOUT_VIEW=lef,_lef)
-$(block_dir)/$(1)/$(1)_%.lib.inputs: $(call layout_dir,$(1))/11_final.odb flow/abstract.tcl layout-force
-	$$(call layout_stamp,$(call layout_dir,$(1))/11_final.odb $(call layout_dir,$(1))/11_final.spef flow/abstract.tcl \
+	$$(call layout_session,$(1),abstract,,_lef)
+$(block_dir)/$(1)/$(1)_%.lib.inputs: $(call layout_dir,$(1))/11_final.odb flow/timing_view.tcl layout-force
+	$$(call layout_stamp,$(call layout_dir,$(1))/11_final.odb $(call layout_dir,$(1))/11_final.spef flow/timing_view.tcl \
 	  $$(call layout_common_inputs,$(1)),'$$(LAYOUT_VERSION)' $$*)
 $(block_dir)/$(1)/$(1)_%.lib: $(block_dir)/$(1)/$(1)_%.lib.inputs
-	$$(call layout_session,$(1),abstract,LAYOUT_VIEW=$$*,_$$*)
+	$$(call layout_session,$(1),timing_view,LAYOUT_VIEW=$$* LAYOUT_VIEW_DIR=$(abspath $(block_dir))/$(1),_$$*)
 
 # Keep the stamps, which make would otherwise take for passing files of the pattern rule
 .PRECIOUS: $(block_dir)/$(1)/$(1)_%.lib.inputs
