@@ -385,12 +385,15 @@ the segment unit testbench there at two, three and four lanes.
        the ring. With a write every third cycle, half of them in their turn, the ratio reads 0.969
        a lane against the goal of 0.97.
      - Serious
-     - None in the design. The goal's window has no writes, so the figure there is exact. The
-       interface specification states what the counters count with writes present and that the
-       ratio then reads as low as 7.0 (0.875 a lane) with deep rings, and lower where rings run
-       empty.
-     - Open
-     - None. No run writes descriptors inside a counted window.
+     - The register file keeps a copy of the segments' lane rotation, which it can count exactly
+       because the top drives the partitions' reset. It flags each accepted descriptor whose write
+       falls in its subchannel's turn and delays the flag by eight cycles to the report of the
+       decisions that the write emptied, so PERF_CYCLES leaves out that cycle instead of the
+       write's own, and nothing for a write out of turn. With deep rings the ratio then reads
+       exactly 8.0 at any write rate. The interface specification defines the turn and the rule.
+     - Fixed by an ECO on the released top. Release 1.0 keeps the old count.
+     - test=perf_writes, which is not yet in the testbench: writes in and out of turn, every cycle
+       and every third cycle, inside counted windows with deep rings.
    * - L3
      - The floorplan sizes are still those of four lanes (synth-2, 9,630 flops a segment). At two
        lanes the segment outline would start at about 46.7% utilization against the required 56%.
@@ -406,11 +409,12 @@ the segment unit testbench there at two, three and four lanes.
        speed and not load are wrong.
      - Minor
      - The interface specification defines building for the cycle of the decisions that it is
-       reported with, and lists the events that make the ratio read low. None occurs in the
-       goal's window.
+       reported with, and lists the events that make the ratio read low: an unfreeze, a TXOP
+       limit change and a write to a ring whose descriptors have all been read. Since the ECO of
+       L2, a write to a deep ring is not among them. None occurs in the goal's window.
      - Fixed
-     - test=workload, whose windows hold none of these events. No run checks the counters around
-       them.
+     - test=workload, whose windows hold none of these events, and test=perf_writes (L2), whose
+       windows hold writes to deep rings only. No run checks the counters around the events.
    * - L5
      - A descriptor written near the request of a one-MPDU aggregate may or may not join it, and
        the command's MPDU count and pad bytes differ between the two. Neither document said which.

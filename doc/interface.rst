@@ -404,8 +404,9 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
      - RO, write clears
      - 0
      - Cycles in which all sixteen subchannels were building (see building under Segment engine),
-       except each cycle in which a descriptor reaches its ring, one cycle after the router writes
-       it. A write of any value clears PERF_CYCLES and PERF_PACKED.
+       except each cycle whose decisions lost one to a ring write in its subchannel's turn (see
+       below). A write of any value clears PERF_CYCLES and PERF_PACKED. Release 1.0 left out the
+       cycle in which each descriptor reaches its ring instead.
    * - 0x0064
      - PERF_PACKED
      - RO
@@ -436,26 +437,40 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
 Counters are 32 bits wide, wrap, and are cleared by rst_n. Every other address answers ERROR, as
 do a write of another size or alignment and a write to a read-only register.
 
-Each segment packs with two lanes (PACKER_LANES = 2), which serve its four subchannels in turn. A
-subchannel packs at most one descriptor every two cycles and the block at most eight a cycle, so
-PERF_PACKED / PERF_CYCLES is at most 8.0. building describes a cycle, but a subchannel has a
-decision only in every other cycle, so the ratio is the packing speed only in a window in which no
-descriptor is written, no aggregate is unfrozen and no TXOP limit changes. There you read 8.0 while
-every subchannel has descriptors waiting. Outside such a window the counters also count cycles in
-which a building subchannel is not decided, and the ratio reads low:
+Each segment packs with PACKER_LANES lanes (2 in this design), which serve its four subchannels in
+turn. Number the cycles t from 0, the cycle between clk edges 7 and 8 after rst_n rises, in which
+the segment logic has just left reset (Resets). In cycle t, lane j of every segment serves the
+segment's subchannel (PACKER_LANES x t + j) mod 4, so subchannel k is in its turn when
+(k - PACKER_LANES x t) mod 4 is less than PACKER_LANES. At two lanes, subchannels 0 and 1 of every
+segment are in turn when t is even, and subchannels 2 and 3 when t is odd. At four lanes every
+subchannel is in turn in every cycle.
+
+A subchannel packs at most one descriptor in each of its turns and the block at most
+4 x PACKER_LANES (8) a cycle, so PERF_PACKED / PERF_CYCLES is at most 8.0. building describes a
+cycle, but at two lanes a subchannel has a decision only in every other cycle, so the ratio is the
+packing speed only while every building subchannel is decided at each of its turns. There you read
+8.0 while every subchannel has descriptors waiting.
+
+A descriptor reaches its ring in the cycle after the router sends it on dwr_valid (Segment engine),
+and the write takes the ring's SRAM port from the packer's read in that cycle (Requests that meet).
+When that cycle is in the subchannel's turn, the lane that would have read the ring decides nothing
+five cycles later, and PERF_CYCLES and PERF_PACKED leave out that later cycle. A write that reaches
+its ring in cycle t, in its turn, thus leaves cycle t + 5 out of both counters. A write out of its
+turn costs no decision and leaves no cycle out, so the counters go on counting at any write rate
+unless every write is in its turn. At four lanes every write is in its turn, and a write in every cycle leaves no cycle counted.
+
+The counters still count cycles in which a building subchannel is not decided, and the ratio reads
+low, after these events:
 
 * After an aggregate is unfrozen, two or three of its subchannel's decision cycles pass empty while
   the lane refills.
 * After a change of any TXOP limit, no descriptor is decided for six cycles.
 * After a write to a ring whose descriptors have all been read, one to three of that subchannel's
   decision cycles pass empty before the new descriptor is decided.
-* A write in its subchannel's turn costs that turn, and the subchannel's decision cycle five cycles
-  after the write reaches the ring passes empty. The counters leave out the cycle in which the
-  write reaches the ring, not that later cycle.
 
-With writes present, rings deep and none of the other events, the ratio reads at least 7.0. The
-plan (Throughput) holds the rate per lane, this ratio divided by 8, to its goal in a window of at
-least 32 cycles made as it describes.
+With writes present at any rate, rings deep and none of these events, the ratio reads exactly 8.0.
+The plan (Throughput) holds the rate per lane, this ratio divided by 8, to its goal in a window of
+at least 32 cycles made as it describes.
 
 AC_CFG TXOP limits of 0 and of more than 403 symbols mean 403, in the TXOP coordinator and in the
 segments alike. A new limit applies to every MPDU packed after the write, including one that was
