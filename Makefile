@@ -61,7 +61,7 @@ help:
 	@echo "make ci               the CI run after its installs"
 
 # Tests, each with its own status, so that make -j runs them side by side
-TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
+TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) $(sort $(wildcard tests/eco/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
 TEST_DIR = $(BUILD)/tests
 TEST_RUNS = $(addprefix test-run/,$(TESTS))
 

@@ -392,8 +392,11 @@ the segment unit testbench there at two, three and four lanes.
        write's own, and nothing for a write out of turn. With deep rings the ratio then reads
        exactly 8.0 at any write rate. The interface specification defines the turn and the rule.
      - Fixed by an ECO on the released top. Release 1.0 keeps the old count.
-     - test=perf_writes, which is not yet in the testbench: writes in and out of turn, every cycle
-       and every third cycle, inside counted windows with deep rings.
+     - test=perf_writes: eight counted windows with writes in and out of turn, every cycle and
+       every third cycle, with deep, shallow and emptied rings, each counter checked against the
+       reference model. It passes on the patched RTL, where the deep-ring windows read 8.000, and
+       fails on the frozen RTL (7.500 to 7.844, and no cycle counted with a write every cycle),
+       where it is a listed miss.
    * - L3
      - The floorplan sizes are still those of four lanes (synth-2, 9,630 flops a segment). At two
        lanes the segment outline would start at about 46.7% utilization against the required 56%.
