@@ -22,6 +22,7 @@ include scripts/check_cells.mk
 include flow/top.mk
 include flow/handoff.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # File lists, black boxes and clocks by level
 # The top reads every list, because the partitions' headers import their own packages.
