@@ -441,3 +441,47 @@ the segment unit testbench there at two, three and four lanes.
      - Segment unit testbench, run at four lanes by make test and with PACKER_LANES=3. Under a
        limit of 2 symbols the first of two 20-byte MPDUs is packed, and the second, decided in the
        next cycle, closes the aggregate, which goes out with one MPDU.
+
+A mutant that no port shows
+---------------------------
+
+One survivor of the top's mutant check in release-2 cannot be seen at any port of the top. With
+bit 1 of beats_left stuck at 1 at the input of the decrement in the merge partition's retry output
+(ack_merge_retry_out), the count runs 4, 5, 6, 5, 6 and never reaches zero. Every retry list still
+leaves with its header and four bitmap beats unchanged, but retry_valid then stays high, and the
+partition sends a beat with retry_first low in every idle cycle until the next reset. The top
+routes these beats to the segment of the last list. A segment takes a bitmap beat only while it
+collects a list, and it stops collecting after the fourth beat, so the extra beats change nothing
+that an output reads. The testbench cannot catch this mutant, and it stays listed in the README.
+With the mutant applied, the traces of test=retry, test=block_ack_rules, test=workload and
+test=reset_clk (every command, block-ack beat and descriptor) are identical to those of the real
+RTL line for line.
+
+``tests/unit/run_retry_stray.sh`` proves the claim in three parts, each with every other input of
+its units free. Each part is also run once on a bad input, which must fail.
+
+==========  ================================================  ==================================
+Proof       Shows                                             Bad input, which fails
+==========  ================================================  ==================================
+merge       The real and the mutated retry output, each       Lists of four beats
+            behind its own retry_router: every real beat
+            reaches its segment unchanged, and every other
+            beat has retry_first low and goes to a segment
+            that has had four beats since its last header.
+collect     seg_retry: a beat that follows four beats of a    A retry unit that collects a fifth
+            list finds no list being collected.               beat
+segment     seg_retry with and without such stray beats:      A filter that also drops headers
+            the stray beats, and the values of retry_first
+            and retry_data in cycles without a beat, change
+            no output.
+==========  ================================================  ==================================
+
+The first two parts are proved by property-directed reachability from the first reset, and the third
+by signal correspondence and induction on a miter from a start of zeros. The clock gates take the
+testbench's model of the kit's gate (a latch and an AND), and the clocks are free signals. The merge
+proof gives the retry output and the router one reset. In the top the router enters reset a cycle
+before the merge partition and holds segment_valid low from then on, and it leaves reset a cycle
+before the partition, which sends nothing while in reset. The one step taken from the RTL by reading
+is the segment engine's input register, which passes retry_valid and retry_first on a cycle later
+and loads retry_data only in cycles with retry_valid. The four segments hold identical retry units.
+The script takes about three minutes.
