@@ -174,12 +174,19 @@ signoff-$(1): $(BUILD)/$(1)/synth/synth.v final-$(1) $$(if $$(filter $(1),$$(LAY
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# Sign-off of the ECO'd top, after the released levels' own runs, which its levels check reads
+signoff-dso_scheduler_eco: final-dso_scheduler_eco
+	signoff run -j $(SIGNOFF_CORES) signoff/dso_scheduler_eco.toml $(SIGNOFF_FLAGS)
+
+.PHONY: signoff-dso_scheduler_eco
+
 synth: $(foreach level,$(LEVELS),synth-$(level))
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Release run: every level to GDS, the sign-off command on each at its release bars, the
-# project's own checks on the final layouts and the hand-off views. Each step runs even
+# project's own checks on the final layouts and the hand-off views, then the ECO on the released
+# top with its sign-off, checks and hand-off views. Each step runs even
 # when an earlier one fails, so that one run shows every miss, and the summary names them.
 # The layouts repeat exactly only at a fixed thread count, so the layout steps pin theirs.
 SIGNOFF_FLAGS ?= --release
@@ -196,7 +203,15 @@ SIGNOFF_STEPS = \
   clock-report:clock-report:clock-report-bad \
   boundary-table:boundary-table \
   targets:check-targets:check-cells \
-  handoff:handoff
+  handoff:handoff \
+  eco:eco:LAYOUT_THREADS=8 \
+  signoff-dso_scheduler_eco:signoff-dso_scheduler_eco \
+  scan-shift-eco:scan-shift-eco \
+  four-state-eco:four-state-eco \
+  flat-timing-eco:flat-timing-eco \
+  clock-report-eco:clock-report-eco:clock-report-bad-eco \
+  boundary-table-eco:boundary-table-eco \
+  handoff-eco:handoff-eco
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
