@@ -30,6 +30,22 @@ dso_scheduler,setup_slack_ns,0.100952
 dso_scheduler,synth_cells,10939
 dso_scheduler,timed_endpoints,18884
 dso_scheduler,wire_length_um,513929
+dso_scheduler_eco,bench_ack_interval,5
+dso_scheduler_eco,bench_pack_rate_per_lane,1
+dso_scheduler_eco,cell_area_um2,3059.45
+dso_scheduler_eco,core_area_um2,32402.5
+dso_scheduler_eco,die_area_um2,99043.6
+dso_scheduler_eco,excepted_endpoints,824
+dso_scheduler_eco,exceptions,17
+dso_scheduler_eco,hold_slack_ns,0.009054
+dso_scheduler_eco,max_delays_ns,1.25
+dso_scheduler_eco,multicycles,3
+dso_scheduler_eco,period_ns,1.25
+dso_scheduler_eco,power_mw,102.233
+dso_scheduler_eco,setup_slack_ns,0.100678
+dso_scheduler_eco,synth_cells,10910
+dso_scheduler_eco,timed_endpoints,18912
+dso_scheduler_eco,wire_length_um,515939
 segment_engine,bench_ack_interval,5
 segment_engine,bench_pack_rate_per_lane,1
 segment_engine,cell_area_um2,7368.85
