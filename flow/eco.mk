@@ -40,12 +40,13 @@ $(ECO_DIR)/cones.tcl: $(ECO_SYNTH)/synth.v $(BUILD)/$(TOP_LEVEL)/synth/synth.v f
 	  --lef $(ECO_LEFS) --liberty $(EQUIVALENCE_LIBS) --out $@ --report $(ECO_DIR)/reports/cones.txt
 
 # The ECO step on the released top's final database, on the content of its inputs
-ECO_INPUTS = $(ECO_START) $(ECO_DIR)/cones.tcl flow/eco.tcl flow/$(TOP_LEVEL).cfg $(partition_views)
+ECO_INPUTS = $(ECO_START) $(TOP_DIR)/scan_stitch.log $(ECO_DIR)/cones.tcl flow/eco.tcl flow/$(TOP_LEVEL).cfg $(partition_views)
 $(ECO_DIR)/11_final.inputs: $(ECO_INPUTS) layout-force
 	$(call layout_stamp,$(ECO_INPUTS) $(call layout_common_inputs,$(ECO_LEVEL)),'$(LAYOUT_VERSION)')
 $(ECO_DIR)/11_final.odb: $(ECO_DIR)/11_final.inputs
 	$(call layout_session,$(ECO_LEVEL),eco,ECO_START=$(abspath $(ECO_START)) ECO_CONES=$(abspath $(ECO_DIR)/cones.tcl))
-$(ECO_DIR)/11_final.def $(ECO_DIR)/11_final.v $(ECO_DIR)/11_final.spef: $(ECO_DIR)/11_final.odb ;
+$(ECO_DIR)/11_final.def $(ECO_DIR)/11_final.v $(ECO_DIR)/scan_stitch.log: $(ECO_DIR)/11_final.odb ;
+$(if $(filter $(ECO_DIR),$(TOP_FINAL_DIR)),,$(ECO_DIR)/11_final.spef: $(ECO_DIR)/11_final.odb ;)
 
 # Stream the ECO'd top with the partitions' released GDS merged, as for the top
 $(ECO_DIR)/11_final.gds.inputs: $(ECO_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force

@@ -188,6 +188,95 @@ foreach endpoint $eco_endpoints {
   $iterm disconnect
 }
 
+# Find a flop's chain by following its scan output, through any buffers, to a scan_out port
+# Repair buffers may drive logic and the next scan input at once, so each step searches the
+# whole buffer tree below a flop's output.
+proc next_in_chain {net} {
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set current [lindex $nets $index]
+    foreach bterm [$current getBTerms] {
+      if {[regexp {^scan_out\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+        return [list port $chain]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc chain_of {inst} {
+  for {set step 0} {$step < 2000} {incr step} {
+    set next [next_in_chain [[$inst findITerm QN] getNet]]
+    if {$next eq ""} {
+      utl::error FLW 79 "The scan path from [$inst getName] ends short of a scan_out port"
+    }
+    lassign $next kind value
+    if {$kind eq "port"} {
+      return $value
+    }
+    set inst $value
+  }
+  utl::error FLW 80 "The scan path does not end within 2000 flops"
+}
+
+# Check that a net feeds scan inputs alone, directly or through buffers
+proc scan_loads_only {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {![regexp {^(BUF|HB)} [$master getName]] || ![scan_loads_only [[[$iterm getInst] findITerm Y] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Read the released chain lengths that the stitch step reported
+set chain_lengths [dict create]
+set chain_clocks [dict create]
+set file [open [file dirname $::env(ECO_START)]/scan_stitch.log]
+foreach line [split [read $file] \n] {
+  if {[regexp {^Chain ([0-9]+) on (\S+): ([0-9]+) flops$} [string trim $line] -> chain clock length]} {
+    dict set chain_lengths $chain $length
+    dict set chain_clocks $chain $clock
+  }
+}
+close $file
+if {[dict size $chain_lengths] == 0} {
+  utl::error FLW 81 "No chain lines in the released stitch report"
+}
+
+# Count the removed registers out of their chains before any is disconnected
+foreach name $eco_removed_registers {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 75 "No register $name to take out"
+  }
+  set chain [chain_of $inst]
+  dict incr chain_lengths $chain -1
+  puts "  $name leaves chain $chain"
+}
+
 # Take out the registers that the patch removes. Their data cones are swept with the others, and
 # each chain is bridged from the scan input of a removed flop to what its output fed.
 set bridges [dict create]
@@ -250,21 +339,6 @@ puts "Swept [llength $removed_cells] cells of the old cones"
 
 # Hand what each removed flop's output still feeds, which must be scan inputs alone, to the
 # chain ahead of it
-proc scan_loads_only {net} {
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      continue
-    }
-    if {![regexp {^(BUF|HB)} [$master getName]] || ![scan_loads_only [[[$iterm getInst] findITerm Y] getNet]]} {
-      return 0
-    }
-  }
-  return 1
-}
 dict for {output input} $bridges {
   while {[dict exists $bridges $input]} {
     set input [dict get $bridges $input]
@@ -595,6 +669,18 @@ foreach inst $new_registers {
   lappend chain_heads $best
   puts "  [$inst getName]: clock [$clock_net getName], scan enable [$enable_net getName], ahead of [$best getName]"
 }
+
+# Report the chain lengths after the ECO in the stitch step's form, for the scan shift check
+foreach inst $new_registers {
+  set chain [chain_of $inst]
+  dict incr chain_lengths $chain
+  puts "  [$inst getName] joins chain $chain"
+}
+set file [open $out_dir/scan_stitch.log w]
+dict for {chain length} $chain_lengths {
+  puts $file "Chain $chain on [dict get $chain_clocks $chain]: $length flops"
+}
+close $file
 
 # Repair slew, load, setup and hold on the new cells and nets alone, with every released cell
 # and net held, and give the cells that this adds the ECO's prefix
