@@ -485,3 +485,96 @@ before the partition, which sends nothing while in reset. The one step taken fro
 is the segment engine's input register, which passes retry_valid and retry_first on a cycle later
 and loads retry_data only in cycles with retry_valid. The four segments hold identical retry units.
 The script takes about three minutes.
+
+Mutants that survive the testbench
+----------------------------------
+
+The sign-off mutant check of the segment engine in release-2 caught 27 of its 30 mutants over all
+modules and 17 of its 20 control mutants. The table answers each of the six survivors, by number in
+that draw, which stays the same while the RTL and the sign-off configuration do. Three are now caught
+by checks added to the top testbench. The other three cannot be seen at any port that the testbench
+drives or reads, and each has a check of its own that shows why and that fails on a bad input. Those
+three stay listed as survivors in the README.
+
+The sign-off bench takes at most twelve runs, so the three new checks run at the end of the runs
+retry, txop_group and ring_sram, each after a reset of both domains. You can also run one alone with
++test=rearm_flush, +test=perf_unopened or +test=request_join. With them, the sign-off mutant check of
+the segment engine (``signoff run signoff/segment_engine.toml --only mutants``, same draw) catches 28
+of 30 mutants over all modules and 19 of 20 control mutants, and the survivors are 12, 27 and 105.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 30 30 12
+
+   * - Mutant
+     - Change
+     - Why the testbench missed it
+     - Check
+     - Outcome
+   * - 12
+     - seg_divider.sv:97, remainder_nonzero stuck at 1 in the divider of lane 0, so the quotient is
+       always rounded up.
+     - The remainder of used x r / 2^s is never zero. A packed total is 16 SERVICE bits plus whole
+       4-byte words of 8 bits, so it is 16 + 32 x k and holds exactly four factors of two. The
+       product is then a multiple of 2^s only if r holds s - 4 of them, which needs N_DBPS of 16 or
+       less, and the smallest in the table is 117.
+     - Divider remainder check (tests/unit/run_divider_remainder.sh). It steps the RTL divider
+       through the 224 legal rate entries and each of the 131,103 totals from 80 to 4,195,344 bits,
+       and finds a remainder in all 29,367,072 results. Given N_DBPS = 16 instead, it fails at the
+       first total (80 bits, 5 symbols).
+     - Survives. Equal to the design on every reachable input.
+   * - 25
+     - seg_packer.sv:587, bit 4 of agg_count of subchannel 1 inverted in building.
+     - building rises on an empty subchannel 1 with descriptors waiting, and falls in the cycle in
+       which its aggregate holds 16 MPDUs. In the workload run PERF_CYCLES reads 118 instead of 120
+       and PERF_PACKED 944 instead of 960, so the ratio is still 8.0 and both of its checks pass.
+     - perf_unopened, in test=txop_group. It makes the workload's packing window four times, with
+       subchannel 0, 5, 10 and 15 in turn left unopened: its one-MPDU aggregate is dropped at the
+       shared timeout (retry limit 0), and its ring then holds only MPDUs that alone exceed 403
+       symbols. That subchannel is never building, so both counters must read 0 while the other
+       fifteen pack 32 MPDUs each. The mutant reads 59 and 442 with subchannel 5 unopened.
+     - Caught.
+   * - 27
+     - seg_retry.sv:386, bit 1 of done_station inverted for acknowledged MPDUs.
+     - The top counts completions from done_valid and done_acked, and no logic of the top reads
+       done_station, so the mutant reaches no top port.
+     - Unread port check (tests/unit/run_unread_ports.sh). It reads the top's RTL with both
+       partitions as black boxes and finds no load on any of the 32 bits of done_station of the four
+       segments. It fails on a top that registers done_station (tests/cases/unread_ports_bad).
+     - Survives. The port is specified (Partition ports) but has no load in the top.
+   * - 98
+     - seg_packer.sv:374, bit 0 of walk_commit_next of subchannel 2 taken from a lane's re-armed
+       decision for another subchannel.
+     - The walk pointer is read only when a flush returns the issue pointer to it while re-armed
+       MPDUs wait. The retry run loses alternate MPDUs on all subchannels at once, so a segment's
+       subchannels commit the same slots in step and the wrong bit equals the right one.
+     - rearm_flush, in test=retry. Every subchannel sends a 32-MPDU aggregate. In round r nothing
+       is acknowledged on subchannels 4 x segment + r and every second MPDU elsewhere, and the VO
+       limit, which no station uses, is rewritten every few cycles while the re-armed MPDUs pack, so
+       that each write flushes the lanes. Every aggregate must carry its re-armed MPDUs in order.
+       The mutant skips one on subchannel 10 (15 MPDUs instead of 16, wrong pad bytes).
+     - Caught.
+   * - 102
+     - seg_packer.sv:406, bit 1 of settle_count - 1 inverted, so a total settles in seven cycles
+       instead of five.
+     - txop_request then rises 17 or 18 cycles after a write instead of the 15 or 16 that the plan
+       gives (Packing). At the top's ports this shows only in whether a descriptor written near the
+       request joins the aggregate, which the interface specification leaves free, and no run wrote
+       one there.
+     - request_join, in test=ring_sram. With every backoff at zero and the medium idle, each
+       subchannel gets two descriptors of one station 11 and then 13 cycles apart. By the plan the
+       second joins the aggregate at 11 cycles and waits for the next one at 13. The mutant joins
+       them at 13 cycles on subchannels 2, 6, 10 and 14.
+     - Caught.
+   * - 105
+     - seg_packer.sv:262, agg_closed stuck at 0 in the frozen term of flush_lane.
+     - flush_lane changes only in a cycle in which a lane decides a descriptor for a closed
+       aggregate. At two lanes there is none: a close flushes every descriptor of its subchannel in
+       the lanes, a closed subchannel issues no read, and a subchannel is read and decided in cycles
+       of opposite parity, so no read enters in the cycle of the close.
+     - Packer flush proof (tests/unit/run_packer_flush.sh). A checker bound into seg_packer asserts
+       that no lane decides for a closed aggregate, and property-directed reachability proves it for
+       every input sequence after a reset at two lanes, with the lanes' clock gates taken as the
+       latch and AND gate of the testbench's ICG model. At four lanes, where a lane holds an
+       undecided descriptor, the same check finds a counterexample of 14 cycles.
+     - Survives. Redundant at two lanes, proved.

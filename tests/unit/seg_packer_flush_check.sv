@@ -1,0 +1,57 @@
+// Packer decisions against closed aggregates
+module seg_packer_flush_check
+  import dso_pkg::*;
+#(
+  parameter int LANES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [LANES-1:0] decide_valid,
+  input  logic [LANES-1:0][1:0] decide_sub,
+  input  logic [SEG_SUBS-1:0] agg_closed
+);
+
+  // Run clk as a clock, and start in reset
+  clock_toggle u_clock (
+    .clk(clk)
+  );
+
+  logic started = 1'b0;
+
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+  end
+
+  always_comb begin
+    if (!started) begin
+      assume (!rst_n);
+    end
+  end
+
+  // Check that no lane decides a descriptor for a closed aggregate
+  always_ff @(posedge clk) begin
+    if (started) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        assert (!(decide_valid[lane] && agg_closed[decide_sub[lane]]));
+      end
+    end
+  end
+
+endmodule
+
+bind seg_packer seg_packer_flush_check #(
+  .LANES(PACKER_LANES)
+) u_flush_check (
+  .clk(clk),
+  .rst_n(rst_n),
+  .decide_valid(decide_valid),
+  .decide_sub(decide_sub),
+  .agg_closed(agg_closed)
+);
+
+// The clock assumption needs the global clock, so it is read separately (clock_toggle.v)
+(* blackbox *)
+module clock_toggle (
+  input logic clk
+);
+endmodule
