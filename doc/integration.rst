@@ -398,9 +398,12 @@ Hand-off views
 levels, and brings those databases and the flat views up to date first. LEVEL stands for
 dso_scheduler, segment_engine and ack_merge.
 
-Where the top has been changed by an ECO on its final layout, ``make handoff-eco`` writes the same
-files into ``build/handoff_eco/``, with the top's taken from its ECO'd layout and the partitions'
-from the release.
+Release 1.1 is the block with the ECO of the packing counters on its top. Take its views from
+``build/handoff_eco/``, which ``make handoff-eco`` writes with the same files, the top's taken from
+its ECO'd layout and the partitions' from release 1.0, whose layouts the ECO leaves as they are.
+The ECO changes no port, pin, outline or partition, and the block's timing views at its ports
+moved by at most 0.1 ps (handoff-3 of release-3, against release 1.0's table in the same run).
+``build/handoff/`` holds release 1.0's views.
 
 ==========================  ====================================================================
 File                        Contents

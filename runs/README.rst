@@ -124,5 +124,5 @@ signoff-12 and signoff-13 were stopped early on the top (see signoff-12), and ha
 synth-5, synth-6 and synth-7 are the segment engine synthesized at PACKER_LANES 2, 3 and 4, with the synthesis timer's figures and the area of the SRAMs included. synth-7 also holds the merge partition and the top, synthesized at the same commit, and the top's own area leaves out the partitions (see synth-5).
 route-15 is the segment engine at two lanes, and its merge partition is route-14's, whose inputs did not change. top-7 is the top around them, flat-6 the flat timing and clock report on route-15 and top-7, and boundary-1 (no row) the boundary table on the same layouts (see route-15).
 signoff-15 to signoff-18 were run with ``--record`` and wrote runs/signoff.csv. signoff-17 failed on the top grid's static drop (1.64% on VDD), which top-8 mended with M6 and M7 straps at half the pitch (see top-8); signoff-15, 16 and 18 end in SIGNOFF PASS. flat-7 and boundary-2 (no row) are flat timing, the clock report and the boundary table on route-15 and top-8. release-1 was stopped after its first sign-off run and has no row (see release-1). release-2 is release 1.0: ``make signoff`` on a clean checkout of commit ac2637d, whose sign-off runs at the release bars gave the rows above, and whose hand-off port table is runs/handoff-2.txt (see release-2). outputs-1 (no row) is the worst path of each output interface of the top, with the partitions' views and flat, on the same layouts (``make output-ports``).
-signoff-19 is the ECO'd top's sign-off run with ``--record`` on commit a04919f, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS. eco-1 is the ECO of the packing counters on top-8, with the ECO step's own figures from its ``reports/eco_final.txt`` (setup at SS in the functional mode, hold the worst of SS and FF), its router's violation count and the sign-off's cell area and cell count (see eco-1). release-3 is release 1.1: ``make signoff`` on a clean checkout of commit 613b0f3 with the locked limits beside it, whose layouts of the three levels are identical to release-2's and whose ECO'd top is eco-1's (see release-3).
+signoff-19 is the ECO'd top's sign-off run with ``--record`` on commit a04919f, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS. eco-1 is the ECO of the packing counters on top-8, with the ECO step's own figures from its ``reports/eco_final.txt`` (setup at SS in the functional mode, hold the worst of SS and FF), its router's violation count and the sign-off's cell area and cell count (see eco-1). release-3 is release 1.1: ``make signoff`` on a clean checkout of commit 613b0f3 with the locked limits beside it, whose layouts of the three levels are identical to release-2's and whose ECO'd top is eco-1's (see release-3). Its hand-off port table of the ECO'd block is runs/handoff-3.txt.
 handoff-1 compares the top's timing views of top-6 with flat timing on route-14 and top-6, and has no row.
