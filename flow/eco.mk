@@ -59,7 +59,7 @@ $(ECO_DIR)/11_final.gds: $(ECO_DIR)/11_final.gds.inputs
 	  || { tail -20 $(ECO_DIR)/stream.log; rm -f $@; exit 1; }
 
 # Picture of the ECO'd region with the new cells drawn apart, cut to 16 colours
-doc/images/$(ECO_LEVEL).png: $(ECO_DIR)/11_final.def $(ECO_DIR)/reports/cells.txt $(TOP_LEFS) flow/eco_image.py
+doc/images/$(ECO_LEVEL).png: $(ECO_DIR)/11_final.def $(ECO_DIR)/reports/cells.txt $(TOP_LEFS) flow/eco_image.py flow/def_picture.py
 	@mkdir -p $(dir $@)
 	$(LAYOUT_PICTURE) -r flow/eco_image.py -rd routed_def=$(ECO_DIR)/11_final.def -rd lefs="$(TOP_LEFS)" \
 	  -rd cells=$(ECO_DIR)/reports/cells.txt -rd out=$@ \

@@ -4,13 +4,10 @@ import re
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
 
-
-# Stop with status 1. KLayout run in batch exits with status 0 from sys.exit with a message.
-def fail(message):
-    print(message, file=sys.stderr, flush=True)
-    sys.exit(1)
+# Take the shared helpers from beside this script, which KLayout runs by path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_picture import fail, new_canvas, read_routed_def, save_picture
 
 
 print(f"Drawing {out} from {routed_def}", flush=True)
@@ -28,27 +25,9 @@ for line in open(cells):
 if not added:
     fail(f"{cells} lists no added cell")
 
-# Read outlines and routing. The reader looks for a relative LEF path beside the DEF and
-# leaves a macro that it doesn't find as an empty cell, so every path is made absolute.
-options = db.LoadLayoutOptions()
+# Read outlines and routing
+layout, top, options, die = read_routed_def(routed_def, lefs)
 lefdef = options.lefdef_config
-lefdef.lef_files = [os.path.abspath(file) for file in lefs.split()]
-lefdef.read_lef_with_def = False
-lefdef.macro_resolution_mode = 1
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE"
-lefdef.produce_routing = True
-lefdef.produce_special_routing = False
-lefdef.produce_via_geometry = False
-lefdef.produce_net_names = True
-lefdef.produce_inst_names = True
-for kind in ["obstructions", "blockages", "pins", "lef_pins", "labels", "regions", "placement_blockages"]:
-    setattr(lefdef, f"produce_{kind}", False)
-
-layout = db.Layout()
-layout.read(routed_def, options)
-top = layout.top_cell()
-die = top.dbbox_per_layer(layout.find_layer(db.LayerInfo("OUTLINE")))
 
 # Layers in drawing order, with fill, frame, hollow, frame width in pixels and key text
 styles = {
@@ -60,10 +39,7 @@ styles = {
     "new_cells": ("#e03020", "#a01000", False, 1, "new cell"),
     "labels": ("#202020", "#202020", False, 1, None),
 }
-picture = db.Layout()
-picture.dbu = layout.dbu
-canvas = picture.create_cell(top.name)
-layers = {name: picture.layer(number + 1, 0) for number, name in enumerate(styles)}
+picture, canvas, layers = new_canvas(layout, top, styles)
 canvas.shapes(layers["die"]).insert(die)
 
 # Sort the placed components into new cells, released cells and macros. New cells are
@@ -121,27 +97,5 @@ for name, style in styles.items():
     canvas.shapes(layers["labels"]).insert(text)
     key_x += key_step
 
-# Style the layers
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-visible", "true")
-view.show_layout(picture, False)
-view.clear_layers()
-for number, (name, (fill, frame, hollow, width, _)) in enumerate(styles.items()):
-    node = lay.LayerPropertiesNode()
-    node.source = f"{number + 1}/0"
-    node.name = name
-    node.fill_color = int(fill[1:], 16)
-    node.frame_color = int(frame[1:], 16)
-    node.dither_pattern = 1 if hollow else 0
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-
-# Save at 600 pixels across, oversampled to smooth the small cells
-view_area = db.DBox(area.left, key_y - 4.0, area.right, area.top)
-width = 600
-height = round(width * view_area.height() / view_area.width())
-view.save_image_with_options(out, width, height, 0, 3, 0, view_area, False)
-print(f"Wrote {out} ({width} x {height} pixels)", flush=True)
+# Save at 600 pixels across
+save_picture(picture, styles, out, db.DBox(area.left, key_y - 4.0, area.right, area.top), 600)

@@ -40,7 +40,7 @@ column-use: $(TOP_DIR)/11_final.def $(TOP_LEFS) scripts/column_use.tcl
 # Generated picture of the top's own cells and the H-tree's wires on M6 and M7, drawn from the
 # final DEF in KLayout and cut to 16 colours like the other pictures
 LAYOUT_PICTURE ?= klayout -zz
-doc/images/$(TOP_LEVEL)_clock.png: $(TOP_DIR)/11_final.def $(TOP_LEFS) flow/clock_image.py
+doc/images/$(TOP_LEVEL)_clock.png: $(TOP_DIR)/11_final.def $(TOP_LEFS) flow/clock_image.py flow/def_picture.py
 	@mkdir -p $(dir $@)
 	$(LAYOUT_PICTURE) -r flow/clock_image.py -rd routed_def=$(TOP_DIR)/11_final.def -rd lefs="$(TOP_LEFS)" \
 	  -rd partitions="$(LAYOUT_PARTITIONS)" -rd srams="$(dso_scheduler_SRAMS)" -rd out=$@ \
