@@ -49,14 +49,7 @@ $(ECO_DIR)/11_final.def $(ECO_DIR)/11_final.v $(ECO_DIR)/scan_stitch.log: $(ECO_
 $(if $(filter $(ECO_DIR),$(TOP_FINAL_DIR)),,$(ECO_DIR)/11_final.spef: $(ECO_DIR)/11_final.odb ;)
 
 # Stream the ECO'd top with the partitions' released GDS merged, as for the top
-$(ECO_DIR)/11_final.gds.inputs: $(ECO_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force
-	$(call layout_stamp,$(ECO_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py,'$(KIT_GDS)')
-$(ECO_DIR)/11_final.gds: $(ECO_DIR)/11_final.gds.inputs
-	$(LAYOUT_STREAM) -r flow/stream.py -rd design=$(TOP_LEVEL) -rd routed_def=$(ECO_DIR)/11_final.def \
-	  -rd lefs="$(TOP_LEFS)" -rd gds="$(KIT_GDS)" \
-	  -rd blocks="$(foreach block,$(LAYOUT_PARTITIONS),$(block)=$(call layout_dir,$(block))/11_final.gds)" \
-	  -rd empty='fakeram.*' -rd out=$@ > $(ECO_DIR)/stream.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/stream.log; rm -f $@; exit 1; }
+$(eval $(call top_stream,$(ECO_DIR)))
 
 # Picture of the ECO'd region with the new cells drawn apart, cut to 16 colours
 doc/images/$(ECO_LEVEL).png: $(ECO_DIR)/11_final.def $(ECO_DIR)/reports/cells.txt $(TOP_LEFS) flow/eco_image.py flow/def_picture.py

@@ -17,14 +17,17 @@ $(eval $(call layout_step,$(TOP_LEVEL),11_final,top_final,$(TOP_DIR)/10_detail_r
 TOP_BLOCK_GDS = $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/11_final.gds)
 TOP_LEFS = $(KIT_LEF) $(foreach name,$(dso_scheduler_SRAMS),$(ASAP7_PLATFORM)/lef/$(name).lef) \
   $(foreach block,$(LAYOUT_PARTITIONS),$(block_dir)/$(block)/$(block).lef)
-$(TOP_DIR)/11_final.gds.inputs: $(TOP_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force
-	$(call layout_stamp,$(TOP_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py,'$(KIT_GDS)')
-$(TOP_DIR)/11_final.gds: $(TOP_DIR)/11_final.gds.inputs
-	$(LAYOUT_STREAM) -r flow/stream.py -rd design=$(TOP_LEVEL) -rd routed_def=$(TOP_DIR)/11_final.def \
+define top_stream
+$(1)/11_final.gds.inputs: $(1)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force
+	$$(call layout_stamp,$(1)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py,'$(KIT_GDS)')
+$(1)/11_final.gds: $(1)/11_final.gds.inputs
+	$(LAYOUT_STREAM) -r flow/stream.py -rd design=$(TOP_LEVEL) -rd routed_def=$(1)/11_final.def \
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(KIT_GDS)" \
 	  -rd blocks="$(foreach block,$(LAYOUT_PARTITIONS),$(block)=$(call layout_dir,$(block))/11_final.gds)" \
-	  -rd empty='fakeram.*' -rd out=$@ > $(TOP_DIR)/stream.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/stream.log; rm -f $@; exit 1; }
+	  -rd empty='fakeram.*' -rd out=$$@ > $(1)/stream.log 2>&1 \
+	  || { tail -20 $(1)/stream.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call top_stream,$(TOP_DIR)))
 
 # Bump feed points of the top grid for sign-off's IR analysis, from the final DEF
 bump-sources: $(TOP_DIR)/11_final.def scripts/bump_sources.py
