@@ -60,3 +60,20 @@ reason = "the neighbour word carries each subchannel's backoff-zero state as the
 what = "unread_input"
 names = ["grant_ac[0]", "grant_ac[1]"]
 reason = "a segment takes each aggregate's access category from the aggregate itself; the winning category sets the group's TXOP limit, which the coordinator applies before the common end"
+
+# Goals of release 2.0, derived in the plan (Area recovery of the segment engine)
+[[goal]]
+figure = "synth_cells"
+max = 30000
+
+[[goal]]
+figure = "registers"
+max = 6900
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6000
+
+[[goal]]
+figure = "die_area_um2"
+max = 13700
