@@ -739,7 +739,8 @@ segment_index + k of the block.
    * - hold_active, hold_station
      - in
      - 4, 4 x 8
-     - Subchannel k opens no aggregate for hold_station[k] while hold_active[k] is high.
+     - Subchannel k opens no aggregate for hold_station[k] while hold_active[k] is high. An
+       aggregate of that station that is open when the hold rises keeps packing.
    * - txop_request, txop_ac, txop_width
      - out
      - 4, 4 x 2, 4 x 2
