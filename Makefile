@@ -21,8 +21,6 @@ include tests/scan/scan.mk
 include scripts/check_cells.mk
 include flow/top.mk
 include flow/handoff.mk
-include eco/eco.mk
-include flow/eco.mk
 
 # File lists, black boxes and clocks by level
 # The top reads every list, because the partitions' headers import their own packages.
@@ -58,11 +56,10 @@ help:
 	@echo "make early            early sign-off of every level (early-LEVEL)"
 	@echo "make signoff          release run: every level to GDS, sign-off, own checks and hand-off, outside CI"
 	@echo "make handoff          hand-off views of the routed block in build/handoff"
-	@echo "make checks-eco       the checks and hand-off views of the ECO'd top (flat-timing-eco and the rest)"
 	@echo "make ci               the CI run after its installs"
 
 # Tests, each with its own status, so that make -j runs them side by side
-TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) $(sort $(wildcard tests/eco/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
+TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
 TEST_DIR = $(BUILD)/tests
 TEST_RUNS = $(addprefix test-run/,$(TESTS))
 
@@ -174,19 +171,12 @@ signoff-$(1): $(BUILD)/$(1)/synth/synth.v final-$(1) $$(if $$(filter $(1),$$(LAY
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Sign-off of the ECO'd top, after the released levels' own runs, which its levels check reads
-signoff-dso_scheduler_eco: final-dso_scheduler_eco
-	signoff run -j $(SIGNOFF_CORES) signoff/dso_scheduler_eco.toml $(SIGNOFF_FLAGS)
-
-.PHONY: signoff-dso_scheduler_eco
-
 synth: $(foreach level,$(LEVELS),synth-$(level))
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 early: $(foreach level,$(LEVELS),early-$(level))
 
 # Release run: every level to GDS, the sign-off command on each at its release bars, the
-# project's own checks on the final layouts and the hand-off views, then the ECO on the released
-# top with its sign-off, checks and hand-off views. Each step runs even
+# project's own checks on the final layouts and the hand-off views. Each step runs even
 # when an earlier one fails, so that one run shows every miss, and the summary names them.
 # The layouts repeat exactly only at a fixed thread count, so the layout steps pin theirs.
 SIGNOFF_FLAGS ?= --release
@@ -203,15 +193,7 @@ SIGNOFF_STEPS = \
   clock-report:clock-report:clock-report-bad \
   boundary-table:boundary-table \
   targets:check-targets:check-cells \
-  handoff:handoff \
-  eco:eco:LAYOUT_THREADS=8 \
-  signoff-dso_scheduler_eco:signoff-dso_scheduler_eco \
-  scan-shift-eco:scan-shift-eco \
-  four-state-eco:four-state-eco \
-  flat-timing-eco:flat-timing-eco \
-  clock-report-eco:clock-report-eco:clock-report-bad-eco \
-  boundary-table-eco:boundary-table-eco \
-  handoff-eco:handoff-eco
+  handoff:handoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOG)
@@ -239,37 +221,6 @@ scan-shift-final: netlists-final
 
 four-state:
 	bash tools/four_state.sh
-
-# The same checks and hand-off views on the ECO'd top, from its own layout folder and the patched
-# RTL, each into output folders of its own. The partitions are those of the release.
-ECO_TOP_DIR = $(LAYOUT_ROOT)/dso_scheduler_eco
-ECO_RTL_ROOT = $(BUILD)/eco/rtl
-ECO_CHECK_VARS = TOP_FINAL_DIR=$(ECO_TOP_DIR) FLAT_DIR=$(LAYOUT_ROOT)/flat_eco \
-  CLOCK_BAD_DIR=$(LAYOUT_ROOT)/clock_bad_eco CLOCK_BAD_STEP=11_final \
-  HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_WORK=$(BUILD)/handoff_eco_work
-ECO_CHECKS = scan-shift-eco four-state-eco flat-timing-eco clock-report-eco clock-report-bad-eco \
-  boundary-table-eco handoff-eco
-
-flat-timing-eco clock-report-eco clock-report-bad-eco boundary-table-eco handoff-eco: %-eco:
-	$(MAKE) --no-print-directory $* $(ECO_CHECK_VARS)
-
-scan-shift-eco: $(foreach level,$(LAYOUT_PARTITIONS),$(LAYOUT_ROOT)/$(level)/11_final.v) $(ECO_TOP_DIR)/11_final.v
-	$(MAKE) --no-print-directory scan-shift-dso_scheduler SCAN_STEP=11_final TOP_FINAL_DIR=$(ECO_TOP_DIR)
-
-four-state-eco: $(ECO_RTL_ROOT)
-	bash tools/four_state.sh $(ECO_RTL_ROOT) $(BUILD)/bench/four_state_eco
-
-# Run them one after another, since most share the flat views, and name every one that fails
-checks-eco:
-	@failed=""; \
-	for target in $(ECO_CHECKS); do \
-	  echo "=== $$target"; \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every check of the ECO'd top passed"
-
-.PHONY: checks-eco $(ECO_CHECKS)
 
 ci:
 	.ci/run

@@ -391,12 +391,12 @@ the segment unit testbench there at two, three and four lanes.
        decisions that the write emptied, so PERF_CYCLES leaves out that cycle instead of the
        write's own, and nothing for a write out of turn. With deep rings the ratio then reads
        exactly 8.0 at any write rate. The interface specification defines the turn and the rule.
-     - Fixed by an ECO on the released top. Release 1.0 keeps the old count.
+     - Fixed in the RTL, which release 1.1 carried as an ECO on release 1.0's routed top. Release
+       1.0 keeps the old count.
      - test=perf_writes: eight counted windows with writes in and out of turn, every cycle and
        every third cycle, with deep, shallow and emptied rings, each counter checked against the
-       reference model. It passes on the patched RTL, where the deep-ring windows read 8.000, and
-       fails on the frozen RTL (7.500 to 7.844, and no cycle counted with a write every cycle),
-       where it is a listed miss.
+       reference model. It passes on the RTL, where the deep-ring windows read 8.000, and failed
+       on release 1.0's RTL (7.500 to 7.844, and no cycle counted with a write every cycle).
    * - L3
      - The floorplan sizes are still those of four lanes (synth-2, 9,630 flops a segment). At two
        lanes the segment outline would start at about 46.7% utilization against the required 56%.
@@ -413,7 +413,7 @@ the segment unit testbench there at two, three and four lanes.
      - Minor
      - The interface specification defines building for the cycle of the decisions that it is
        reported with, and lists the events that make the ratio read low: an unfreeze, a TXOP
-       limit change and a write to a ring whose descriptors have all been read. Since the ECO of
+       limit change and a write to a ring whose descriptors have all been read. Since the fix of
        L2, a write to a deep ring is not among them. None occurs in the goal's window.
      - Fixed
      - test=workload, whose windows hold none of these events, and test=perf_writes (L2), whose

@@ -398,12 +398,14 @@ Hand-off views
 levels, and brings those databases and the flat views up to date first. LEVEL stands for
 dso_scheduler, segment_engine and ack_merge.
 
-Release 1.1 is the block with the ECO of the packing counters on its top. Take its views from
-``build/handoff_eco/``, which ``make handoff-eco`` writes with the same files, the top's taken from
-its ECO'd layout and the partitions' from release 1.0, whose layouts the ECO leaves as they are.
-The ECO changes no port, pin, outline or partition, and the block's timing views at its ports
-moved by at most 0.1 ps (handoff-3 of release-3, against release 1.0's table in the same run).
-``build/handoff/`` holds release 1.0's views.
+The counter fix of release 1.1 is now part of the RTL. Release 1.1 carried it as an ECO on
+release 1.0's routed top, and that ECO stage was removed, because its base, release 1.0's routed
+top, is replaced in release 2.0. A later change that must keep a routed database needs an ECO
+written against that database. To rebuild the views of release 1.0 or release 1.1, check out
+commit ac2637d or commit 613b0f3 and run ``make signoff`` there. Release 1.0's views are then in
+``build/handoff/`` and release 1.1's in ``build/handoff_eco/``. The ECO of release 1.1 changed no
+port, pin, outline or partition, and the block's timing views at its ports moved by at most 0.1 ps
+(handoff-3 of release-3, against release 1.0's table in the same run).
 
 ==========================  ====================================================================
 File                        Contents

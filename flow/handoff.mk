@@ -6,7 +6,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
 # Environment of a hand-off session on one level
-handoff_env = LAYOUT_LEVEL=$(1) LAYOUT_FLOW_DIR=$(LAYOUT_FLOW_DIR) LAYOUT_OUT_DIR=$(abspath $(call final_dir,$(1))) \
+handoff_env = LAYOUT_LEVEL=$(1) LAYOUT_FLOW_DIR=$(LAYOUT_FLOW_DIR) LAYOUT_OUT_DIR=$(abspath $(call layout_dir,$(1))) \
   LAYOUT_BLOCK_DIR=$(abspath $(block_dir)) LAYOUT_SDC=$(abspath $(call layout_sdc,$(1))) \
   LAYOUT_THREADS=$(LAYOUT_THREADS) ASAP7_PLATFORM=$(ASAP7_PLATFORM) \
   HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
@@ -18,22 +18,19 @@ define handoff_session
 endef
 
 # Files that every level's final database comes with
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call final_dir,$(level))/11_final.spef: $(call final_dir,$(level))/11_final.odb ;))
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_dir,$(level))/11_final.spef: $(call layout_dir,$(level))/11_final.odb ;))
 
 # Layouts, netlists and parasitics of every level as the flow wrote them. The kit's rules hold
 # one extraction corner, which the flow and sign-off read at SS, TT and FF alike.
-define handoff_copies
-$(HANDOFF_DIR)/$(1).gds: $(call final_dir,$(1))/11_final.gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(HANDOFF_DIR)/$(1).v: $(call final_dir,$(1))/11_final.v
-	@mkdir -p $$(@D)
-	cp $$< $$@
-$(HANDOFF_DIR)/$(1).spef: $(call final_dir,$(1))/11_final.spef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-endef
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call handoff_copies,$(level))))
+$(HANDOFF_DIR)/%.gds: $(LAYOUT_ROOT)/%/11_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/%.v: $(LAYOUT_ROOT)/%/11_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/%.spef: $(LAYOUT_ROOT)/%/11_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # The partitions' own timing views
 define handoff_partition
@@ -44,13 +41,13 @@ endef
 $(foreach block,$(LAYOUT_PARTITIONS),$(eval $(call handoff_partition,$(block))))
 
 # Abstract of the top
-$(HANDOFF_DIR)/$(TOP_LEVEL).lef: $(TOP_FINAL_DIR)/11_final.odb $(TOP_FINAL_DIR)/11_final.def scripts/handoff_abstract.tcl
+$(HANDOFF_DIR)/$(TOP_LEVEL).lef: $(TOP_DIR)/11_final.odb $(TOP_DIR)/11_final.def scripts/handoff_abstract.tcl
 	@echo "abstract of $(TOP_LEVEL)"
 	$(call handoff_session,$(call handoff_env,$(TOP_LEVEL)),handoff_abstract,abstract)
 
 # Timing views of the top, one session a corner, on the partitions' views of that corner, by the
 # script that writes the partitions' own
-$(HANDOFF_DIR)/$(TOP_LEVEL)_%.lib: $(TOP_FINAL_DIR)/11_final.odb $(TOP_FINAL_DIR)/11_final.spef \
+$(HANDOFF_DIR)/$(TOP_LEVEL)_%.lib: $(TOP_DIR)/11_final.odb $(TOP_DIR)/11_final.spef \
   $(foreach block,$(LAYOUT_PARTITIONS),$(block_dir)/$(block)/$(block)_%.lib) \
   $(call layout_sdc,$(TOP_LEVEL)) flow/timing_view.tcl
 	@echo "timing view of $(TOP_LEVEL) at $*"
@@ -66,8 +63,8 @@ $(HANDOFF_DIR)/$(TOP_LEVEL).hier.v: $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_D
 # Constraints of each level and mode, resolved so that they read alone. The copy is checked by
 # reading it in a second session: the timer must hold exactly the constraints of the original.
 define handoff_constraints
-$(HANDOFF_DIR)/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(call final_dir,$(1))/11_final.odb \
-  $(call final_dir,$(1))/11_final.spef scripts/handoff_sdc.tcl \
+$(HANDOFF_DIR)/$(1).$(2).sdc: constraints/$(1).$(2).sdc $(call layout_dir,$(1))/11_final.odb \
+  $(call layout_dir,$(1))/11_final.spef scripts/handoff_sdc.tcl \
   $(if $(filter $(1),$(TOP_LEVEL)),$(partition_views),constraints/partition_budgets.sdc)
 	@echo "constraints of $(1), $(2) mode"
 	$$(call handoff_session,$$(call handoff_env,$(1)) HANDOFF_SDC_STEP=resolve HANDOFF_SDC=$(abspath constraints/$(1).$(2).sdc) \
@@ -83,7 +80,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call h
 
 # SRAMs and partitions in the port cones of each level, for the manifest
 define handoff_cones
-$(HANDOFF_WORK)/$(1).cones.txt: $(call final_dir,$(1))/11_final.odb $(call layout_sdc,$(1)) scripts/handoff_port_cones.tcl \
+$(HANDOFF_WORK)/$(1).cones.txt: $(call layout_dir,$(1))/11_final.odb $(call layout_sdc,$(1)) scripts/handoff_port_cones.tcl \
   $(if $(filter $(1),$(TOP_LEVEL)),$(partition_views))
 	@echo "port cones of $(1)"
 	$$(call handoff_session,$$(call handoff_env,$(1)),handoff_port_cones,cones_$(1))
@@ -115,8 +112,7 @@ HANDOFF_FILES = \
 $(HANDOFF_DIR)/MANIFEST.txt: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) \
   $(foreach level,$(LAYOUT_LEVELS),$(HANDOFF_WORK)/$(level).cones.txt) scripts/handoff_manifest.tcl
 	@rm -f $@
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) BLOCK_DIR=$(block_dir) \
-	  HANDOFF_LEVEL_DIRS='$(foreach level,$(LAYOUT_LEVELS),$(level) $(call final_dir,$(level)))' \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) LAYOUT_ROOT=$(LAYOUT_ROOT) BLOCK_DIR=$(block_dir) \
 	  HANDOFF_FILES='$(HANDOFF_FILES)' HANDOFF_TOP=$(TOP_LEVEL) HANDOFF_PARTITIONS='$(LAYOUT_PARTITIONS)' \
 	  tclsh scripts/handoff_manifest.tcl
 

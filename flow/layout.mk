@@ -20,11 +20,6 @@ layout_shift_sdc = $(subst .func.sdc,.shift.sdc,$(call layout_sdc,$(1)))
 layout_dir = $(LAYOUT_ROOT)/$(1)
 block_dir = $(LAYOUT_ROOT)/blocks
 
-# Final layout of each level that the checks and the hand-off read. An ECO of the top points
-# TOP_FINAL_DIR at its own folder, which holds the same file names as the top's.
-TOP_FINAL_DIR ?= $(LAYOUT_ROOT)/dso_scheduler
-final_dir = $(if $(filter dso_scheduler,$(1)),$(TOP_FINAL_DIR),$(call layout_dir,$(1)))
-
 # Files that every step of a level reads: the shared set-up, the level's settings and its constraints
 layout_common_inputs = flow/common.tcl flow/$(1).cfg $(call layout_sdc,$(1)) \
   $(wildcard $(call layout_shift_sdc,$(1)) $(dir $(call layout_sdc,$(1)))partition_budgets.sdc)

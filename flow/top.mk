@@ -17,17 +17,14 @@ $(eval $(call layout_step,$(TOP_LEVEL),11_final,top_final,$(TOP_DIR)/10_detail_r
 TOP_BLOCK_GDS = $(foreach block,$(LAYOUT_PARTITIONS),$(call layout_dir,$(block))/11_final.gds)
 TOP_LEFS = $(KIT_LEF) $(foreach name,$(dso_scheduler_SRAMS),$(ASAP7_PLATFORM)/lef/$(name).lef) \
   $(foreach block,$(LAYOUT_PARTITIONS),$(block_dir)/$(block)/$(block).lef)
-define top_stream
-$(1)/11_final.gds.inputs: $(1)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force
-	$$(call layout_stamp,$(1)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py,'$(KIT_GDS)')
-$(1)/11_final.gds: $(1)/11_final.gds.inputs
-	$(LAYOUT_STREAM) -r flow/stream.py -rd design=$(TOP_LEVEL) -rd routed_def=$(1)/11_final.def \
+$(TOP_DIR)/11_final.gds.inputs: $(TOP_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py layout-force
+	$(call layout_stamp,$(TOP_DIR)/11_final.def $(TOP_BLOCK_GDS) flow/stream.py,'$(KIT_GDS)')
+$(TOP_DIR)/11_final.gds: $(TOP_DIR)/11_final.gds.inputs
+	$(LAYOUT_STREAM) -r flow/stream.py -rd design=$(TOP_LEVEL) -rd routed_def=$(TOP_DIR)/11_final.def \
 	  -rd lefs="$(TOP_LEFS)" -rd gds="$(KIT_GDS)" \
 	  -rd blocks="$(foreach block,$(LAYOUT_PARTITIONS),$(block)=$(call layout_dir,$(block))/11_final.gds)" \
-	  -rd empty='fakeram.*' -rd out=$$@ > $(1)/stream.log 2>&1 \
-	  || { tail -20 $(1)/stream.log; rm -f $$@; exit 1; }
-endef
-$(eval $(call top_stream,$(TOP_DIR)))
+	  -rd empty='fakeram.*' -rd out=$@ > $(TOP_DIR)/stream.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/stream.log; rm -f $@; exit 1; }
 
 # Bump feed points of the top grid for sign-off's IR analysis, from the final DEF
 bump-sources: $(TOP_DIR)/11_final.def scripts/bump_sources.py
@@ -57,18 +54,17 @@ global-route-$(TOP_LEVEL): $(TOP_DIR)/9_global_route.odb
 detail-route-$(TOP_LEVEL): $(TOP_DIR)/10_detail_route.odb
 final-$(TOP_LEVEL): $(TOP_DIR)/11_final.odb $(TOP_DIR)/11_final.gds
 
-# Latest database of a level, by step number, or its placed one if none is built yet. An ECO's
-# folder holds the final database alone.
-latest_step = $(or $(basename $(notdir $(lastword $(shell ls -v $(call final_dir,$(1))/[0-9]*_*.odb 2>/dev/null | grep -v '\.failed\.')))),$(if $(filter $(call layout_dir,$(1)),$(call final_dir,$(1))),7_detail_place,11_final))
+# Latest database of a level, by step number, or its placed one if none is built yet
+latest_step = $(or $(basename $(notdir $(lastword $(shell ls -v $(call layout_dir,$(1))/[0-9]*_*.odb 2>/dev/null | grep -v '\.failed\.')))),7_detail_place)
 
 # Environment of a session on the flat views
-flat_env = LAYOUT_LEVEL=$(1) LAYOUT_FLOW_DIR=$(LAYOUT_FLOW_DIR) LAYOUT_OUT_DIR=$(abspath $(call final_dir,$(1))) \
+flat_env = LAYOUT_LEVEL=$(1) LAYOUT_FLOW_DIR=$(LAYOUT_FLOW_DIR) LAYOUT_OUT_DIR=$(abspath $(call layout_dir,$(1))) \
   LAYOUT_BLOCK_DIR=$(abspath $(block_dir)) LAYOUT_SDC=$(abspath $(call layout_sdc,$(1))) LAYOUT_THREADS=$(LAYOUT_THREADS) \
   ASAP7_PLATFORM=$(ASAP7_PLATFORM) FLAT_DIR=$(abspath $(2)) FLAT_TOP=$(TOP_LEVEL) FLAT_PARTITIONS='$(LAYOUT_PARTITIONS)'
 
 # Netlist and parasitics of one level from its latest database
 define flat_view
-$(FLAT_DIR)/$(1).source: $(call final_dir,$(1))/$(call latest_step,$(1)).odb scripts/flat_design.tcl
+$(FLAT_DIR)/$(1).source: $(call layout_dir,$(1))/$(call latest_step,$(1)).odb scripts/flat_design.tcl
 	@mkdir -p $(FLAT_DIR)
 	@printf 'source $$$$::env(LAYOUT_FLOW_DIR)/common.tcl\nsource %s\nopen_step %s\nwrite_level_view %s\n' \
 	  $(abspath scripts/flat_design.tcl) $(call latest_step,$(1)) $(call latest_step,$(1)) > $(FLAT_DIR)/$(1).tcl
@@ -87,27 +83,13 @@ clock-report: $(FLAT_VIEWS) scripts/clock_report.tcl
 # The clock report must refuse a copy of the top whose south bar buffer is the
 # smallest of its kind, which leaves the south pair of taps far behind
 CLOCK_BAD_DIR = $(LAYOUT_ROOT)/clock_bad
-CLOCK_BAD_STEP = 8_clock_tree
-clock-report-bad: $(FLAT_VIEWS) $(TOP_FINAL_DIR)/$(CLOCK_BAD_STEP).odb scripts/clock_report.tcl
+clock-report-bad: $(FLAT_VIEWS) $(TOP_DIR)/8_clock_tree.odb scripts/clock_report.tcl
 	@mkdir -p $(CLOCK_BAD_DIR)
 	@for level in $(LAYOUT_PARTITIONS); do cp $(FLAT_DIR)/$$level.v $(FLAT_DIR)/$$level.spef $(FLAT_DIR)/$$level.source $(CLOCK_BAD_DIR)/; done
-ifeq ($(CLOCK_BAD_STEP),8_clock_tree)
 	@printf 'source $$::env(LAYOUT_FLOW_DIR)/common.tcl\nsource %s\nopen_step 8_clock_tree\n%s\nwrite_db %s\nwrite_level_view {8_clock_tree with htree_bar_south as BUFx2}\n' \
 	  $(abspath scripts/flat_design.tcl) 'set bar [[ord::get_db_block] findInst htree_bar_south]; $$bar setDoNotTouch 0; $$bar swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]' \
 	  $(abspath $(CLOCK_BAD_DIR))/8_clock_bad.odb > $(CLOCK_BAD_DIR)/bad.tcl
 	$(call flat_env,$(TOP_LEVEL),$(CLOCK_BAD_DIR)) $(PNR) $(CLOCK_BAD_DIR)/bad.tcl > $(CLOCK_BAD_DIR)/bad.log 2>&1 || { tail -20 $(CLOCK_BAD_DIR)/bad.log; exit 1; }
-else
-# A routed copy, such as an ECO's final one, takes the smaller buffer into the netlist of the top's
-# flat view and keeps its extracted wires, because the buffer's pins would no longer meet the
-# routed metal, which extraction refuses
-	@grep -q '^$(CLOCK_BAD_STEP): routed' $(FLAT_DIR)/$(TOP_LEVEL).source \
-	  || { echo "FAIL: the flat view of $(TOP_LEVEL) is not the routed $(CLOCK_BAD_STEP)"; exit 1; }
-	sed 's/^ [A-Za-z0-9_]* htree_bar_south (/ BUFx2_ASAP7_75t_L htree_bar_south (/' $(FLAT_DIR)/$(TOP_LEVEL).v > $(CLOCK_BAD_DIR)/$(TOP_LEVEL).v
-	@grep -q '^ BUFx2_ASAP7_75t_L htree_bar_south (' $(CLOCK_BAD_DIR)/$(TOP_LEVEL).v \
-	  || { echo "FAIL: no htree_bar_south in $(FLAT_DIR)/$(TOP_LEVEL).v"; exit 1; }
-	cp $(FLAT_DIR)/$(TOP_LEVEL).spef $(CLOCK_BAD_DIR)/
-	@echo "$(CLOCK_BAD_STEP) with htree_bar_south as BUFx2: routed, extracted with the good buffer" > $(CLOCK_BAD_DIR)/$(TOP_LEVEL).source
-endif
 	@echo "Expecting the clock report to fail on $(CLOCK_BAD_DIR)"
 	@if $(call flat_env,$(TOP_LEVEL),$(CLOCK_BAD_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL).func.sdc) \
 	  $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/clock_report.log 2>&1; then \

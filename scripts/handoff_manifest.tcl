@@ -2,7 +2,7 @@
 
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
-set level_dirs $::env(HANDOFF_LEVEL_DIRS)
+set layout_root $::env(LAYOUT_ROOT)
 set block_dir $::env(BLOCK_DIR)
 set files $::env(HANDOFF_FILES)
 set top $::env(HANDOFF_TOP)
@@ -19,11 +19,6 @@ proc read_text {path} {
   set text [read $file]
   close $file
   return $text
-}
-
-proc final_dir {level} {
-  global level_dirs
-  return [dict get $level_dirs $level]
 }
 
 proc digest {path} {
@@ -49,7 +44,7 @@ set changes [expr {[exec git status --porcelain --untracked-files=no] ne "" ? ",
 # SRAMs left empty in each level's layout, from its stream log
 set empty {}
 foreach level $levels {
-  set names [regexp -all -inline -line {^Left empty: (\S+)$} [read_text [final_dir $level]/stream.log]]
+  set names [regexp -all -inline -line {^Left empty: (\S+)$} [read_text $layout_root/$level/stream.log]]
   dict set empty $level [lmap {match name} $names {set name}]
 }
 
@@ -86,7 +81,7 @@ foreach name $files {
   set estimate no
   set from $levels
   if {[regexp {^(\w+)\.gds$} $name -> level]} {
-    set source "[final_dir $level]/11_final.gds, streamed from 11_final.def"
+    set source "$layout_root/$level/11_final.gds, streamed from 11_final.def"
     set from $level
     if {[llength [dict get $empty $level]] > 0} {
       set estimate "yes: the SRAMs ([join [dict get $empty $level] {, }]) are empty cells, since the kit has no layout for them"
@@ -94,23 +89,23 @@ foreach name $files {
   } elseif {[regexp {^(\w+)\.hier\.v$} $name -> level]} {
     set source [join [lmap level $levels {string cat $level.v}] " + "]
   } elseif {[regexp {^(\w+)\.v$} $name -> level]} {
-    set source "[final_dir $level]/11_final.v"
+    set source "$layout_root/$level/11_final.v"
     set from $level
   } elseif {[regexp {^(\w+)\.spef$} $name -> level]} {
-    set source "[final_dir $level]/11_final.spef, the flow's extraction (one rule set, read at every corner)"
+    set source "$layout_root/$level/11_final.spef, the flow's extraction (one rule set, read at every corner)"
     set from $level
   } elseif {[regexp {^(\w+)\.(\w+)\.sdc$} $name -> level mode]} {
     set source "constraints/$level.$mode.sdc, on the final layout"
     set from $level
   } elseif {[regexp {^(\w+)\.lef$} $name -> level]} {
-    set source "[final_dir $level]/11_final.odb"
+    set source "$layout_root/$level/11_final.odb"
     set from $level
   } elseif {[regexp {^(\w+)_(SS|TT|FF)\.lib$} $name -> level corner]} {
     if {$level in $partitions} {
       set source "$block_dir/$level/${level}_$corner.lib"
       set from $level
     } else {
-      set source "[final_dir $level]/11_final.odb and 11_final.spef, with the partitions' $corner views"
+      set source "$layout_root/$level/11_final.odb and 11_final.spef, with the partitions' $corner views"
     }
     set estimate [view_estimate $level]
   } elseif {$name eq "liberty_vs_flat.txt"} {
@@ -122,7 +117,7 @@ foreach name $files {
     fail "No source is known for $name"
   }
   foreach level $from {
-    lappend databases [final_dir $level]/11_final.odb
+    lappend databases $layout_root/$level/11_final.odb
   }
   lappend entries [list $name [file size $handoff_dir/$name] [digest $handoff_dir/$name] $source \
     [join $from ", "] $estimate]

@@ -12,11 +12,6 @@ the wires of the H-tree's nets on M6 and M7, the H-tree buffers, and the partiti
 outlines. Every cell is drawn at least a pixel wide, so the picture shows where the cells stand but
 overstates how densely they are packed.
 
-The picture of the ECO of the packing counters is generated from the ECO'd top's final DEF by
-``flow/eco_image.py`` in KLayout (``make eco-image``) and cut to 16 colours. It frames the new cells,
-drawn 1 um larger than they are, with the released cells, the wires of the new nets and those of the
-released nets that the ECO rerouted.
-
 =========================  ================================================
 Picture                    Level
 =========================  ================================================
@@ -24,5 +19,4 @@ segment_engine.png         segment_engine
 ack_merge.png              ack_merge
 dso_scheduler.png          dso_scheduler
 dso_scheduler_clock.png    dso_scheduler, its own cells and the H-tree
-dso_scheduler_eco.png      dso_scheduler after the ECO, the middle column
 =========================  ================================================

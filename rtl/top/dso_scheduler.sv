@@ -594,6 +594,7 @@ module dso_scheduler
     .mgmt_rvalid(mgmt_rvalid),
     .mgmt_rdata(mgmt_rdata),
     .desc_accepted(desc_accepted),
+    .desc_sub(dwr_sub),
     .desc_rejected(desc_rejected),
     .done_valid(done_valid),
     .done_acked(done_acked),

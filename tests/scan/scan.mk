@@ -1,11 +1,9 @@
 # Scan shift simulation of the stitched levels
 
 LAYOUT_ROOT ?= build/layout
-TOP_FINAL_DIR ?= $(LAYOUT_ROOT)/dso_scheduler
 SCAN_STEP ?= 7_detail_place
-scan_dir = $(if $(filter dso_scheduler,$(1)),$(TOP_FINAL_DIR),$(LAYOUT_ROOT)/$(1))
-scan_netlist = $(call scan_dir,$(1))/$(SCAN_STEP).v
-scan_report = $(1)=$(call scan_dir,$(1))/scan_stitch.log
+scan_netlist = $(LAYOUT_ROOT)/$(1)/$(SCAN_STEP).v
+scan_report = $(1)=$(LAYOUT_ROOT)/$(1)/scan_stitch.log
 
 # A missing netlist fails the target, so the targets never start a layout run
 scan-shift-segment_engine:
@@ -16,10 +14,9 @@ scan-shift-ack_merge:
 	tests/scan/run_scan.sh ack_merge --netlist $(call scan_netlist,ack_merge) \
 	  --report $(call scan_report,ack_merge) --clock clk --reset rst_n
 
-# The top runs with the netlists of its partitions, so that chains through them are shifted too.
-# Its run is named after the top's folder, so that an ECO'd top gets a run of its own.
+# The top runs with the netlists of its partitions, so that chains through them are shifted too
 scan-shift-dso_scheduler:
-	tests/scan/run_scan.sh $(notdir $(TOP_FINAL_DIR)) --netlist $(call scan_netlist,dso_scheduler) \
+	tests/scan/run_scan.sh dso_scheduler --netlist $(call scan_netlist,dso_scheduler) \
 	  --block $(call scan_netlist,segment_engine) --block $(call scan_netlist,ack_merge) \
 	  --report $(call scan_report,dso_scheduler) --report $(call scan_report,segment_engine) \
 	  --report $(call scan_report,ack_merge) \
