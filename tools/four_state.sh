@@ -3,22 +3,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-rtl_root=${1:-rtl}
-build_dir=${2:-build/bench/four_state}
+build_dir=build/bench/four_state
 log="$build_dir/sim.log"
-for list in top segment merge; do
-  if [ ! -f "$rtl_root/$list/files.f" ]; then
-    echo "four-state check FAILED: $rtl_root/$list/files.f is missing"
-    exit 1
-  fi
-done
 mkdir -p "$build_dir"
 
-# Collect the design files of every level, each once, and the bench files. A copy of the RTL
-# elsewhere, such as a patched one, keeps the lists' paths, which start at rtl/.
-[ "$rtl_root" = rtl ] || echo "design files from $rtl_root"
-sed -e 's|//.*||' -e 's|#.*||' -e "s|^\(\s*\)rtl/|\1$rtl_root/|" \
-  "$rtl_root"/top/files.f "$rtl_root"/segment/files.f "$rtl_root"/merge/files.f tb/bench.f \
+# Collect the design files of every level, each once, and the bench files
+sed -e 's|//.*||' -e 's|#.*||' rtl/top/files.f rtl/segment/files.f rtl/merge/files.f tb/bench.f \
   | awk 'NF && !seen[$1]++ { print $1 }' > "$build_dir/files.f"
 
 # Run the short bench run in four states, registers and memories starting unknown
