@@ -7,8 +7,11 @@ specification now states (or the reason for none), its status, and what covers i
 top testbench (test=NAME), a unit testbench (tests/unit), a model check (make model) or a layout
 run. Rows R1 to R14 are the findings of that review, S1 to S6 the cases of a second reading of the
 plan, M1 to M3 what the protocol models found, F1 to F5 faults found while the specification
-was written, D1 to D6 faults found in the design since, and L1 to L6 the findings of a review of
-the change to two packer lanes.
+was written, D1 to D6 faults found in the design since, L1 to L6 the findings of a review of
+the change to two packer lanes, and A1 to A10 the findings of a review of the area recovery of the
+segment engine (plan, Area recovery of the segment engine), made on the plan of commit fb95246
+before its RTL was written. Rows A1 to A10 name the test that is to cover each; until the RTL of the
+change passes it, the row's status says so.
 
 A fault is fixed when the specification states the fix. Where the run that covers it fails on the
 design as it stands, the row says so, and the miss stays listed among the testbench's open items
@@ -441,6 +444,103 @@ the segment unit testbench there at two, three and four lanes.
      - Segment unit testbench, run at four lanes by make test and with PACKER_LANES=3. Under a
        limit of 2 symbols the first of two 20-byte MPDUs is packed, and the second, decided in the
        next cycle, closes the aggregate, which goes out with one MPDU.
+   * - A1
+     - A re-armed MPDU dropped at a decision is released as F + its old offset after F has moved.
+       SN 100, 101 and 102 (16,000, 100 and 16,000 bytes, MCS 11, 20 MHz) are unpacked by a VI limit
+       of 50 symbols. 100 is dropped, 101 opens the next aggregate (F = 101), and 102 is dropped and
+       released as 103, which the merge partition then marks acknowledged.
+     - Serious
+     - A drop at a decision is listed with the offset of its own sequence number, from its ring
+       word, from F as that decision leaves it. An opening decision loads F from its MPDU, and the
+       256 rule is applied before the drop rule, so the offset fits in 8 bits.
+     - Fixed in the plan
+     - Segment retry test (tests/unit), a case of MPDUs dropped alone over a lowered limit after an
+       unpack, with the releases' sequence numbers checked.
+   * - A2
+     - The oldest listed slot taken from list index 0 is wrong when sequence order differs from
+       ring order. Slots 10, 11 and 12 hold SN 500, 520 and 510. After a list that acknowledges 500
+       only, 510 opens the next aggregate from slot 12, and slot 11 (520, re-armed) retires while it
+       is listed. The design of release 1.1, which takes the first listed entry, fails in the same
+       way.
+     - Serious
+     - The interface specification states that a station's descriptors reach a ring in rising
+       sequence order, as the queue manager assigns the numbers, and that the scheduler relies on it
+       and does not check it.
+     - Fixed in the specification
+     - No test: the order is a rule on the queue manager. The top-level testbench offers every
+       station's descriptors in rising order.
+   * - A3
+     - One idle count and slot phase shared by the four ACs of a subchannel cannot follow the rule
+       that an AIFS of zero acts as 1 us. With SIFS 0 and slot 9, BE at AIFSN 0 must step at 10 and
+       19 us and BK at AIFSN 2 at 27 us; a shared grid gives one of them 1 us off.
+     - Serious
+     - The change is rejected (plan, Area recovery of the segment engine).
+     - Fixed in the plan
+     - Nothing to cover: the contention units keep their structure.
+   * - A4
+     - The shared slot phase would make a write of the slot time or SIFS act at the next slot
+       boundary, against the rule that changes to TIMING and AC_CFG act on counts already running.
+       At 47 us of idle, with SIFS 16, slot 9 and AIFSN 3, a write of slot 20 moves the first
+       decrement from 63 us or later to 52 us.
+     - Serious
+     - The change is rejected, as in A3.
+     - Fixed in the plan
+     - Nothing to cover.
+   * - A5
+     - The plan did not say how an MPDU behind the new window start is completed. An aggregate of
+       100 to 131 whose first four are acknowledged gives a window start of 104 and b = -4; taken
+       modulo 256, offset 0 would read bit 252.
+     - Minor
+     - p = b + offset is signed: below 0 the MPDU is complete, above 255 it is re-armed.
+     - Fixed in the plan
+     - Segment retry test, cases behind_window and wrap.
+   * - A6
+     - With list writes registered, an opening decision for slot 40 on an empty list leaves the
+       list empty for a cycle while the decided pointer is already 41, so slot 40 could retire.
+     - Minor
+     - The retire bound trails the decisions by the cycle of the list write (the committed pointer
+       of the cycle before), as in release 1.1, so a slot is listed before it can retire. The plan
+       says so.
+     - Fixed in the plan
+     - Segment retry test and the top-level testbench's ring_sram and moves runs.
+   * - A7
+     - The retried flag at an unpack was not defined. With a retry limit of 2, an MPDU that failed
+       once and was packed again would be dropped a transmission early if the unpack set the flag.
+       The row also said that the command carries a retry count, which it does not.
+     - Minor
+     - An unpack re-arms without setting the flag, since it counts no retry. The row is corrected.
+     - Fixed in the plan
+     - Segment retry test, a case of an unpack under a retry limit, and test=retry.
+   * - A8
+     - Retiring later changes desc_ready, the MOVE busy and waiting bits and marker_drained, which
+       the documents did not name. A ring at 252 entries with slot 0 acknowledged and slot 1
+       re-armed keeps ring_full high longer.
+     - Minor
+     - The plan (Descriptors) and the interface specification (ring_full, marker_drained) state the
+       later retire and its bound of one exchange of the subchannel.
+     - Fixed in the plan
+     - test=moves and test=ring_sram of the top-level testbench.
+   * - A9
+     - The shared pad multipliers' slots were not named, and a difference registered as a pad in
+       cycle 8 would send the odd subchannels' commands a cycle late. The plan also kept two spare
+       cycles in the grant schedule that the top-level testbench leaves no room for.
+     - Minor
+     - The schedule names the slots (subchannels 0 and 2 in cycle 6, 1 and 3 in cycle 7), the odd
+       subchannels' difference goes straight into the command register in cycle 8, and the plan
+       says that the spare cycles cannot be spent.
+     - Fixed in the plan
+     - test=txop_group (grant to phy_tx from carrier idle at most 11) and test=wide_clients.
+   * - A10
+     - The flop goal (6,900) was below its own derivation (6,814 then), the total took the offset
+       change at 2,696 where the chosen form saves 2,987, and the plan did not say whether the
+       priced changes were synthesized together.
+     - Minor
+     - The goals were set again before any RTL of the change, with the contention change removed
+       (7,000 flops, 5,250 um2, 13,800 um2), and the plan says which chains were synthesized
+       together.
+     - Fixed in the plan
+     - The sign-off goals of the segment engine.
+
 
 A mutant that no port shows
 ---------------------------

@@ -200,6 +200,12 @@ Bits        Field
 A descriptor is rejected when its station is not admitted (airtime word bit 10 clear), its TID is
 not the station's agreement TID, its MCS is 14 or 15, or its length is zero.
 
+The queue manager offers each station's descriptors in rising sequence order (modulo 4096), as it
+assigns the numbers, so the descriptors of one station reach a ring in that order. The scheduler
+relies on it to retire ring entries: a ring entry retires only when no MPDU that the subchannel
+still lists lies at or before it in the ring, and the scheduler finds that MPDU as the one that
+opened the subchannel's last aggregate. It does not check the order.
+
 Ring word
 ~~~~~~~~~
 
@@ -735,7 +741,9 @@ segment_index + k of the block.
      - out
      - 4
      - One-cycle pulse when ring k's head reaches the tail that its marker recorded, at once if the
-       ring was already empty there. One marker at most is outstanding.
+       ring was already empty there. One marker at most is outstanding. An acknowledged MPDU behind a re-armed one
+       retires only when the subchannel's next aggregate opens or its list empties, so the pulse
+       and ring_full can follow the last acknowledgement by up to one exchange.
    * - hold_active, hold_station
      - in
      - 4, 4 x 8

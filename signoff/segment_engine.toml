@@ -68,12 +68,12 @@ max = 30000
 
 [[goal]]
 figure = "registers"
-max = 6900
+max = 7000
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6000
+max = 6050
 
 [[goal]]
 figure = "die_area_um2"
-max = 13700
+max = 13800
