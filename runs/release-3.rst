@@ -25,9 +25,10 @@ Every sign-off run was made with ``--release``, and the lock check passed at eve
 release-2 had read as not applicable with no lock beside it. The final DEFs of the segment engine,
 the merge partition and the top are byte-identical to release-2's, and the ECO'd top's DEF to that
 of signoff-19. The sign-off runs took about twice as long as release-2's (the segment engine's 20
-minutes against 9.5). The testbench runs, which gate simulation and the mutant check repeat, take
-about a third longer with the new tests (36 to 40 s together against 29 s), which explains part of
-it. The rest was not looked into.
+minutes against 9.5). The cause is the C++ build of the larger testbench, which takes five minutes
+in place of half a minute and is repeated six times in each run (signoff-time-1). The twelve
+testbench runs take 23.3 to 32.1 s together against 15.1 to 16.1 s (rtl_simulation_s). An earlier
+text of this record gave 36 to 40 s and 29 s, figures that appear in no report of either release.
 
 Sign-off
 --------
