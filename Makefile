@@ -45,11 +45,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-.PHONY: help test model synth equivalence early signoff netlists-final scan-shift-final four-state ci FORCE
+.PHONY: help test model synth equivalence early signoff netlists-final scan-shift-final four-state bench-sim bench-sim-netlist ci FORCE
 FORCE:
 
 help:
 	@echo "make test             testbench, unit tests and the project's checks"
+	@echo "make bench-sim        every testbench run in the simulator on the RTL (bench-sim-netlist on the synthesized netlists)"
 	@echo "make model            protocol models"
 	@echo "make synth            synthesis of every level (synth-LEVEL for one)"
 	@echo "make equivalence      every synthesized netlist against the RTL (equivalence-LEVEL, equivalence-placed-LEVEL)"
@@ -59,7 +60,7 @@ help:
 	@echo "make ci               the CI run after its installs"
 
 # Tests, each with its own status, so that make -j runs them side by side
-TESTS = tb/run_bench.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
+TESTS = tb/run_bench.sh tools/bench_sim.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
 TEST_DIR = $(BUILD)/tests
 TEST_RUNS = $(addprefix test-run/,$(TESTS))
 
@@ -189,6 +190,7 @@ SIGNOFF_STEPS = \
   signoff-dso_scheduler:signoff-dso_scheduler \
   scan-shift:netlists-final:scan-shift-final \
   four-state:four-state \
+  bench-sim:bench-sim:bench-sim-netlist \
   flat-timing:flat-timing \
   clock-report:clock-report:clock-report-bad \
   boundary-table:boundary-table \
@@ -221,6 +223,13 @@ scan-shift-final: netlists-final
 
 four-state:
 	bash tools/four_state.sh
+
+# Every testbench run in the simulator, on the RTL and on the synthesized netlists
+bench-sim:
+	bash tools/bench_sim.sh
+
+bench-sim-netlist: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth/synth.v)
+	bash tools/bench_sim.sh --netlist
 
 ci:
 	.ci/run
