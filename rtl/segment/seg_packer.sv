@@ -37,7 +37,7 @@ module seg_packer
   output logic [SEG_SUBS-1:0] list_write,
   output logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index,
   output logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot,
-  output logic [SEG_SUBS-1:0][SN_BITS-1:0] list_write_sn,
+  output logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset,
   output logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry,
   output logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state,
   output logic [SEG_SUBS-1:0] list_free,
@@ -47,6 +47,7 @@ module seg_packer
   output logic [SEG_SUBS-1:0][COUNT_BITS-1:0] agg_count,
   output logic [SEG_SUBS-1:0][USED_BITS-1:0] agg_total,
   output logic [SEG_SUBS-1:0][STA_BITS-1:0] agg_station,
+  output logic [SEG_SUBS-1:0][SN_BITS-1:0] agg_first_sn,
   output logic [SEG_SUBS-1:0][MCS_BITS-1:0] agg_mcs,
   output logic [SEG_SUBS-1:0][1:0] agg_width,
   output logic [SEG_SUBS-1:0][1:0] agg_nss,
@@ -69,7 +70,6 @@ module seg_packer
   localparam int SETTLE_CYCLES = 5;
 
   // Per-subchannel packing state
-  logic [SEG_SUBS-1:0][SN_BITS-1:0] agg_first_sn;
   logic [SEG_SUBS-1:0] hold_blocked;
   logic [SEG_SUBS-1:0][COUNT_BITS-1:0] walk_issue;
   logic [SEG_SUBS-1:0][COUNT_BITS-1:0] walk_commit;
@@ -236,13 +236,13 @@ module seg_packer
   logic [LANES-1:0] filled;
   logic [LANES-1:0] flush_lane;
   logic [LANES-1:0][USED_BITS-1:0] total_next;
+  logic [LANES-1:0][SN_BITS-1:0] sn_offset;
   logic [SEG_SUBS-1:0] drop_landing;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0] sub;
       logic [USED_BITS-1:0] base;
-      logic [SN_BITS-1:0] sn_offset;
       logic frozen;
       logic held;
       logic stall;
@@ -254,11 +254,11 @@ module seg_packer
       opening[lane] = agg_count[sub] == '0;
       base = opening[lane] ? USED_BITS'(16) : agg_total[sub];
       over_limit = $signed({{(SLACK_BITS - USED_BITS){1'b0}}, base}) > $signed(decide_slack[lane]);
-      sn_offset = decide_sn[lane] - agg_first_sn[sub];
+      sn_offset[lane] = decide_sn[lane] - agg_first_sn[sub];
       station_change = decide_station[lane] != agg_station[sub];
       rate_change = {decide_mcs[lane], decide_width[lane], decide_nss[lane]} !=
                     {agg_mcs[sub], agg_width[sub], agg_nss[sub]};
-      window_end = sn_offset >= SN_BITS'(WINDOW);
+      window_end = sn_offset[lane] >= SN_BITS'(WINDOW);
       frozen = ~pack_enable[sub] | seal[sub] | agg_closed[sub] | limit_changed;
       held = opening[lane] & hold_active[sub] & (hold_station[sub] == decide_station[lane]);
       stall = frozen | (opening[lane] & (report_pending[sub] | drop_landing[sub] | held));
@@ -296,7 +296,7 @@ module seg_packer
   logic [SEG_SUBS-1:0] list_write_next;
   logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index_next;
   logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot_next;
-  logic [SEG_SUBS-1:0][SN_BITS-1:0] list_write_sn_next;
+  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset_next;
   logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry_next;
   logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state_next;
   logic [SEG_SUBS-1:0] list_free_next;
@@ -306,7 +306,7 @@ module seg_packer
     list_write_next = '0;
     list_write_index_next = '0;
     list_write_slot_next = '0;
-    list_write_sn_next = '0;
+    list_write_offset_next = '0;
     list_write_retry_next = '0;
     list_write_state_next = '0;
     list_free_next = '0;
@@ -323,7 +323,7 @@ module seg_packer
         list_write_next[sub] = 1'b1;
         list_write_index_next[sub] = target;
         list_write_slot_next[sub] = decide_slot[lane];
-        list_write_sn_next[sub] = decide_sn[lane];
+        list_write_offset_next[sub] = opening[lane] ? '0 : sn_offset[lane][OFFSET_BITS-1:0];
         list_write_retry_next[sub] = decide_retry[lane];
         list_write_state_next[sub] = accept[lane] ? ENTRY_FLIGHT : ENTRY_DROPPED;
       end
@@ -347,7 +347,7 @@ module seg_packer
   always_ff @(posedge clk) begin
     list_write_index <= list_write_index_next;
     list_write_slot <= list_write_slot_next;
-    list_write_sn <= list_write_sn_next;
+    list_write_offset <= list_write_offset_next;
     list_write_retry <= list_write_retry_next;
     list_write_state <= list_write_state_next;
     list_free_index <= list_free_index_next;

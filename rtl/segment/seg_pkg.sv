@@ -33,6 +33,9 @@ package seg_pkg;
   localparam logic [ENTRY_BITS-1:0] ENTRY_REARM = 2'd2;
   localparam logic [ENTRY_BITS-1:0] ENTRY_DROPPED = 2'd3;
 
+  // Sequence number of a listed MPDU as its offset from the aggregate's first
+  localparam int OFFSET_BITS = 8;
+
   // Pick the smallest shift for which the truncated reciprocal is exact
   // With r = floor(2^s / N) and f = 2^s - r * N, ceil(u * r / 2^s) equals ceil(u / N) for every
   // u with u * f < 2^s, so the shift is chosen for u = MAX_USED_BITS.

@@ -12,11 +12,12 @@ module seg_retry
   input  logic [SEG_SUBS-1:0] list_write,
   input  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index,
   input  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot,
-  input  logic [SEG_SUBS-1:0][SN_BITS-1:0] list_write_sn,
+  input  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset,
   input  logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry,
   input  logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state,
   input  logic [SEG_SUBS-1:0] list_free,
   input  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_free_index,
+  input  logic [SEG_SUBS-1:0][SN_BITS-1:0] agg_first_sn,
   input  logic [SEG_SUBS-1:0] unpack,
 
   // Slot list view
@@ -53,7 +54,7 @@ module seg_retry
 
   // Slot lists
   logic [SEG_SUBS-1:0][AGG_MAX-1:0][ENTRY_BITS-1:0] entry_state;
-  logic [SEG_SUBS-1:0][AGG_MAX-1:0][SN_BITS-1:0] entry_sn;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0][OFFSET_BITS-1:0] entry_offset;
   logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] entry_slot;
   logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] entry_retry;
 
@@ -81,9 +82,9 @@ module seg_retry
   end
 
   // Look at one list at a time
-  // A retry list concerns one subchannel, so the offsets of its entries from the window start are
-  // computed once for the subchannel in view. While no retry list uses it, the view serves the drop
-  // reports.
+  // A retry list concerns one subchannel, so the distance from its window start to the aggregate's
+  // first sequence number is taken once for the subchannel in view. While no retry list uses it, the
+  // view serves the drop reports.
   logic header;
   logic beat;
   logic [1:0] header_sub;
@@ -104,36 +105,36 @@ module seg_retry
 
   logic collecting;
   logic [1:0] collect_sub;
-  logic [SN_BITS-1:0] collect_start;
   logic [2:0] beat_count;
   logic [AGG_MAX-1:0] collect_acked;
   logic [1:0] pick_sub;
   logic view_busy;
   logic [1:0] view_sub;
-  logic [SN_BITS-1:0] view_start;
-  logic [AGG_MAX-1:0][SN_BITS-1:0] view_sn;
+  logic [AGG_MAX-1:0][OFFSET_BITS-1:0] view_offset;
+  logic [SN_BITS-1:0] view_distance;
 
   assign view_busy = header | collecting;
   assign view_sub = header ? header_sub : (collecting ? collect_sub : pick_sub);
-  assign view_start = header ? header_start : collect_start;
-  assign view_sn = entry_sn[view_sub];
+  assign view_offset = entry_offset[view_sub];
+  assign view_distance = agg_first_sn[view_sub] - header_start;
 
   // Place each entry against the window start
-  // The header records which beat holds each entry's bit. Each bitmap beat then needs only the low
-  // six bits of the offset, which keeps the subtraction short ahead of the bit select.
+  // The header records which beat holds each entry's bit. Every entry's position in the bitmap is
+  // the distance plus its own offset, modulo 4096 like the sequence numbers themselves.
   logic [AGG_MAX-1:0] view_behind;
   logic [AGG_MAX-1:0] view_in_window;
   logic [AGG_MAX-1:0][1:0] view_beat;
   logic [AGG_MAX-1:0] collect_in_window;
   logic [AGG_MAX-1:0][1:0] collect_beat;
+  logic [5:0] collect_shift;
 
   always_comb begin
     for (int entry = 0; entry < AGG_MAX; entry++) begin
-      logic [SN_BITS-1:0] offset;
-      offset = view_sn[entry] - view_start;
-      view_behind[entry] = offset[SN_BITS-1];
-      view_in_window[entry] = offset < SN_BITS'(WINDOW);
-      view_beat[entry] = offset[7:6];
+      logic [SN_BITS-1:0] position;
+      position = view_distance + SN_BITS'(view_offset[entry]);
+      view_behind[entry] = position[SN_BITS-1];
+      view_in_window[entry] = position < SN_BITS'(WINDOW);
+      view_beat[entry] = position[7:6];
     end
   end
 
@@ -148,19 +149,23 @@ module seg_retry
 
   always_ff @(posedge collect_clk) begin
     collect_sub <= header_sub;
-    collect_start <= header_start;
     collect_in_window <= view_in_window;
     collect_beat <= view_beat;
+    collect_shift <= view_distance[5:0];
   end
 
   // Pick each entry's bit out of the current beat
+  // Rotate the beat once by the low bits of the distance, so that each entry selects its bit with its
+  // own offset and no entry needs a subtractor.
+  logic [63:0] beat_rotated;
   logic [AGG_MAX-1:0] beat_acked;
+
+  assign beat_rotated = 64'({retry_data, retry_data} >> collect_shift);
 
   always_comb begin
     for (int entry = 0; entry < AGG_MAX; entry++) begin
-      logic [5:0] bit_index;
-      bit_index = view_sn[entry][5:0] - view_start[5:0];
-      beat_acked[entry] = collect_in_window[entry] & (collect_beat[entry] == beat_count[1:0]) & retry_data[bit_index];
+      beat_acked[entry] = collect_in_window[entry] & (collect_beat[entry] == beat_count[1:0]) &
+                          beat_rotated[view_offset[entry][5:0]];
     end
   end
 
@@ -422,7 +427,7 @@ module seg_retry
       if (report_now) begin
         staging_valid <= 1'b1;
         staging_station <= flight_station[pick_sub];
-        staging_sn <= view_sn[pick_index];
+        staging_sn <= agg_first_sn[pick_sub] + SN_BITS'(view_offset[pick_index]);
       end else if (staging_taken) begin
         staging_valid <= 1'b0;
       end
@@ -449,14 +454,14 @@ module seg_retry
     logic list_clk;
     logic [AGG_MAX-1:0][ENTRY_BITS-1:0] state_bank;
     logic [AGG_MAX-1:0][SLOT_BITS-1:0] slot_bank;
-    logic [AGG_MAX-1:0][SN_BITS-1:0] sn_bank;
+    logic [AGG_MAX-1:0][OFFSET_BITS-1:0] offset_bank;
     logic [AGG_MAX-1:0][RETRY_BITS-1:0] retry_bank;
 
     assign resolving = resolve_valid && resolve_sub == 2'(sub);
     assign reporting = report_now && pick_sub == 2'(sub);
     assign entry_state[sub] = state_bank;
     assign entry_slot[sub] = slot_bank;
-    assign entry_sn[sub] = sn_bank;
+    assign entry_offset[sub] = offset_bank;
     assign entry_retry[sub] = retry_bank;
 
     clock_gate u_list_gate (
@@ -491,7 +496,7 @@ module seg_retry
       end
     end
 
-    // Load slot and sequence number through a clock gate of their own entry
+    // Load slot and offset through a clock gate of their own entry
     for (genvar entry = 0; entry < AGG_MAX; entry++) begin : g_entry
       logic entry_clk;
 
@@ -503,15 +508,15 @@ module seg_retry
       );
 
       logic [SLOT_BITS-1:0] slot_value;
-      logic [SN_BITS-1:0] sn_value;
+      logic [OFFSET_BITS-1:0] offset_value;
 
       always_ff @(posedge entry_clk) begin
         slot_value <= list_write_slot[sub];
-        sn_value <= list_write_sn[sub];
+        offset_value <= list_write_offset[sub];
       end
 
       assign slot_bank[entry] = slot_value;
-      assign sn_bank[entry] = sn_value;
+      assign offset_bank[entry] = offset_value;
     end
   end
 
@@ -532,6 +537,11 @@ module seg_retry
           assert (entry_state[sub][list_write_index[sub]] == ENTRY_FREE ||
                   (list_free[sub] == 1'b0 && entry_state[sub][list_write_index[sub]] == ENTRY_REARM))
             else $error("slot list entry overwritten");
+        end
+        if (list_write[sub] && (list_write_index[sub] == '0 || list_write_state[sub] == ENTRY_DROPPED)) begin
+          assert (((flight_mask[sub] | report_mask[sub]) & ~(AGG_MAX'(1) << list_write_index[sub])) == '0)
+            else $error("first sequence number of subchannel %0d moved under sent or dropped entries", sub);
+          assert (list_write_offset[sub] == '0) else $error("aggregate opened at a nonzero offset");
         end
         if (unpack[sub]) begin
           assert (!list_write[sub] && !list_free[sub] && !in_flight[sub] && !(resolve_valid && resolve_sub == 2'(sub)) &&

@@ -304,7 +304,8 @@ module segment_engine
   logic [SEG_SUBS-1:0] list_write;
   logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index;
   logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot;
-  logic [SEG_SUBS-1:0][SN_BITS-1:0] list_write_sn;
+  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset;
+  logic [SEG_SUBS-1:0][SN_BITS-1:0] agg_first_sn;
   logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry;
   logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state;
   logic [SEG_SUBS-1:0] list_free;
@@ -350,7 +351,7 @@ module segment_engine
     .list_write(list_write),
     .list_write_index(list_write_index),
     .list_write_slot(list_write_slot),
-    .list_write_sn(list_write_sn),
+    .list_write_offset(list_write_offset),
     .list_write_retry(list_write_retry),
     .list_write_state(list_write_state),
     .list_free(list_free),
@@ -358,6 +359,7 @@ module segment_engine
     .agg_count(agg_count),
     .agg_total(agg_total),
     .agg_station(agg_station),
+    .agg_first_sn(agg_first_sn),
     .agg_mcs(agg_mcs),
     .agg_width(agg_width),
     .agg_nss(agg_nss),
@@ -444,11 +446,12 @@ module segment_engine
     .list_write(list_write),
     .list_write_index(list_write_index),
     .list_write_slot(list_write_slot),
-    .list_write_sn(list_write_sn),
+    .list_write_offset(list_write_offset),
     .list_write_retry(list_write_retry),
     .list_write_state(list_write_state),
     .list_free(list_free),
     .list_free_index(list_free_index),
+    .agg_first_sn(agg_first_sn),
     .unpack(unpack),
     .rearm_mask(rearm_mask),
     .list_slot(list_slot),
