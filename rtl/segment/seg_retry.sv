@@ -25,6 +25,7 @@ module seg_retry
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] list_slot,
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] list_retry,
   output logic [SEG_SUBS-1:0] report_pending,
+  output logic [SEG_SUBS-1:0][AGG_MAX-1:0] listed_mask,
   output logic [SEG_SUBS-1:0] oldest_valid,
   output logic [SEG_SUBS-1:0][SLOT_BITS-1:0] oldest_slot,
 
@@ -63,9 +64,7 @@ module seg_retry
 
   // Summarize each list
   logic [SEG_SUBS-1:0][AGG_MAX-1:0] report_mask;
-  logic [SEG_SUBS-1:0][AGG_MAX-1:0] listed_mask;
   logic [SEG_SUBS-1:0][AGG_MAX-1:0] flight_mask;
-  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] oldest_index;
 
   always_comb begin
     for (int sub = 0; sub < SEG_SUBS; sub++) begin
@@ -75,8 +74,7 @@ module seg_retry
         flight_mask[sub][entry] = entry_state[sub][entry] == ENTRY_FLIGHT;
         report_mask[sub][entry] = entry_state[sub][entry] == ENTRY_DROPPED;
       end
-      {oldest_valid[sub], oldest_index[sub]} = first_set(listed_mask[sub]);
-      oldest_slot[sub] = entry_slot[sub][oldest_index[sub]];
+      oldest_valid[sub] = |listed_mask[sub];
       report_pending[sub] = |report_mask[sub];
     end
   end
@@ -517,6 +515,19 @@ module seg_retry
 
       assign slot_bank[entry] = slot_value;
       assign offset_bank[entry] = offset_value;
+    end
+  end
+
+  // Hold the ring at the slot that opened the last aggregate
+  // An aggregate opens with the oldest MPDU of its ring still listed, at index 0, so that slot bounds
+  // every listed slot until the next opening. Acknowledged slots ahead of a re-armed one therefore
+  // retire only when the next aggregate opens or the list empties. A list becomes nonempty only by a
+  // write at index 0, so the register needs no reset.
+  always_ff @(posedge clk) begin
+    for (int sub = 0; sub < SEG_SUBS; sub++) begin
+      if (list_write[sub] && list_write_index[sub] == '0) begin
+        oldest_slot[sub] <= list_write_slot[sub];
+      end
     end
   end
 

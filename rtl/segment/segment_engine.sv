@@ -258,6 +258,7 @@ module segment_engine
   end
 
   // Retire ring entries up to the oldest slot still listed
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0] listed_mask;
   logic [SEG_SUBS-1:0] oldest_valid;
   logic [SEG_SUBS-1:0][SLOT_BITS-1:0] oldest_slot;
 
@@ -457,6 +458,7 @@ module segment_engine
     .list_slot(list_slot),
     .list_retry(list_retry),
     .report_pending(report_pending),
+    .listed_mask(listed_mask),
     .oldest_valid(oldest_valid),
     .oldest_slot(oldest_slot),
     .in_flight(in_flight),
@@ -571,5 +573,28 @@ module segment_engine
 
   // Scan chains are stitched in layout
   assign scan_out = '0;
+
+  // Checks start at the first reset, since gate-level runs begin from a random state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check that no listed slot retires from its ring
+  always_ff @(posedge clk) begin
+    if (checks_on && local_rst_n) begin
+      for (int sub = 0; sub < SEG_SUBS; sub++) begin
+        for (int entry = 0; entry < AGG_MAX; entry++) begin
+          if (ring_retire[sub] && listed_mask[sub][entry]) begin
+            assert (list_slot[sub][entry] != ring_head[sub][SLOT_BITS-1:0])
+              else $error("ring %0d retired slot %0d of list entry %0d", sub, list_slot[sub][entry], entry);
+          end
+        end
+      end
+    end
+  end
 
 endmodule
