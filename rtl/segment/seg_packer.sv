@@ -33,6 +33,7 @@ module seg_packer
   input  logic [SEG_SUBS-1:0][AGG_MAX-1:0] rearm_mask,
   input  logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] list_slot,
   input  logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] list_retry,
+  input  logic [SEG_SUBS-1:0][AGG_MAX-1:0] list_retried,
   input  logic [SEG_SUBS-1:0] report_pending,
   output logic [SEG_SUBS-1:0] list_write,
   output logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index,
@@ -157,7 +158,7 @@ module seg_packer
       issue_index[lane] = rearm_index[sub];
       if (rearm_available[sub]) begin
         issue_slot[lane] = list_slot[sub][rearm_index[sub]];
-        issue_retry[lane] = list_retry[sub][rearm_index[sub]];
+        issue_retry[lane] = list_retry[sub][rearm_index[sub]] + RETRY_BITS'(list_retried[sub][rearm_index[sub]]);
       end else begin
         issue_slot[lane] = pack_issue[sub][SLOT_BITS-1:0];
         issue_retry[lane] = '0;

@@ -24,6 +24,7 @@ module seg_retry
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0] rearm_mask,
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] list_slot,
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] list_retry,
+  output logic [SEG_SUBS-1:0][AGG_MAX-1:0] list_retried,
   output logic [SEG_SUBS-1:0] report_pending,
   output logic [SEG_SUBS-1:0][AGG_MAX-1:0] listed_mask,
   output logic [SEG_SUBS-1:0] oldest_valid,
@@ -259,11 +260,11 @@ module seg_retry
   // Work out the entries of the list being resolved
   // Only one list is resolved in a cycle, so its next states are computed once and loaded into that
   // list. Sent entries are freed when acknowledged, dropped when their retry count is already at the
-  // limit, and re-armed with the count raised otherwise.
+  // limit, and re-armed otherwise. A re-armed entry keeps the count it was sent with and is marked as
+  // retried, and the packer adds the mark when it packs the entry again.
   logic [AGG_MAX-1:0][ENTRY_BITS-1:0] resolve_state;
   logic [AGG_MAX-1:0][RETRY_BITS-1:0] resolve_retry;
   logic [AGG_MAX-1:0][ENTRY_BITS-1:0] resolve_state_next;
-  logic [AGG_MAX-1:0][RETRY_BITS-1:0] resolve_retry_next;
   logic [RETRY_BITS-1:0] resolve_limit;
 
   assign resolve_state = entry_state[resolve_sub];
@@ -273,7 +274,6 @@ module seg_retry
   always_comb begin
     for (int entry = 0; entry < AGG_MAX; entry++) begin
       resolve_state_next[entry] = resolve_state[entry];
-      resolve_retry_next[entry] = resolve_retry[entry];
       if (resolve_state[entry] == ENTRY_FLIGHT) begin
         if (resolve_acked[entry]) begin
           resolve_state_next[entry] = ENTRY_FREE;
@@ -281,7 +281,6 @@ module seg_retry
           resolve_state_next[entry] = ENTRY_DROPPED;
         end else begin
           resolve_state_next[entry] = ENTRY_REARM;
-          resolve_retry_next[entry] = resolve_retry[entry] + 1'b1;
         end
       end
     end
@@ -454,6 +453,7 @@ module seg_retry
     logic [AGG_MAX-1:0][SLOT_BITS-1:0] slot_bank;
     logic [AGG_MAX-1:0][OFFSET_BITS-1:0] offset_bank;
     logic [AGG_MAX-1:0][RETRY_BITS-1:0] retry_bank;
+    logic [AGG_MAX-1:0] retried_bank;
 
     assign resolving = resolve_valid && resolve_sub == 2'(sub);
     assign reporting = report_now && pick_sub == 2'(sub);
@@ -461,6 +461,7 @@ module seg_retry
     assign entry_slot[sub] = slot_bank;
     assign entry_offset[sub] = offset_bank;
     assign entry_retry[sub] = retry_bank;
+    assign list_retried[sub] = retried_bank;
 
     clock_gate u_list_gate (
       .clk(clk),
@@ -475,7 +476,10 @@ module seg_retry
           state_bank[entry] <= ENTRY_FREE;
         end else if (resolving) begin
           state_bank[entry] <= resolve_state_next[entry];
-          retry_bank[entry] <= resolve_retry_next[entry];
+          // Hold the mark of an entry that was not sent, such as one re-armed by an earlier exchange
+          if (resolve_state[entry] == ENTRY_FLIGHT) begin
+            retried_bank[entry] <= resolve_state_next[entry] == ENTRY_REARM;
+          end
         end else begin
           if (unpack[sub] && state_bank[entry] == ENTRY_FLIGHT) begin
             state_bank[entry] <= ENTRY_REARM;
@@ -488,13 +492,13 @@ module seg_retry
           end
           if (list_write[sub] && list_write_index[sub] == INDEX_BITS'(entry)) begin
             state_bank[entry] <= list_write_state[sub];
-            retry_bank[entry] <= list_write_retry[sub];
+            retried_bank[entry] <= 1'b0;
           end
         end
       end
     end
 
-    // Load slot and offset through a clock gate of their own entry
+    // Load slot, offset and retry count through a clock gate of their own entry
     for (genvar entry = 0; entry < AGG_MAX; entry++) begin : g_entry
       logic entry_clk;
 
@@ -507,14 +511,17 @@ module seg_retry
 
       logic [SLOT_BITS-1:0] slot_value;
       logic [OFFSET_BITS-1:0] offset_value;
+      logic [RETRY_BITS-1:0] retry_value;
 
       always_ff @(posedge entry_clk) begin
         slot_value <= list_write_slot[sub];
         offset_value <= list_write_offset[sub];
+        retry_value <= list_write_retry[sub];
       end
 
       assign slot_bank[entry] = slot_value;
       assign offset_bank[entry] = offset_value;
+      assign retry_bank[entry] = retry_value;
     end
   end
 
@@ -553,6 +560,15 @@ module seg_retry
           assert (((flight_mask[sub] | report_mask[sub]) & ~(AGG_MAX'(1) << list_write_index[sub])) == '0)
             else $error("first sequence number of subchannel %0d moved under sent or dropped entries", sub);
           assert (list_write_offset[sub] == '0) else $error("aggregate opened at a nonzero offset");
+        end
+        for (int entry = 0; entry < AGG_MAX; entry++) begin
+          if (flight_mask[sub][entry]) begin
+            assert (!list_retried[sub][entry]) else $error("sent entry %0d of list %0d marked as retried", entry, sub);
+          end
+          if (rearm_mask[sub][entry] && list_retried[sub][entry]) begin
+            assert (entry_retry[sub][entry] != '1)
+              else $error("retry count of entry %0d of list %0d overflows", entry, sub);
+          end
         end
         if (unpack[sub]) begin
           assert (!list_write[sub] && !list_free[sub] && !in_flight[sub] && !(resolve_valid && resolve_sub == 2'(sub)) &&

@@ -301,6 +301,7 @@ module segment_engine
   logic [SEG_SUBS-1:0][AGG_MAX-1:0] rearm_mask;
   logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] list_slot;
   logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] list_retry;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0] list_retried;
   logic [SEG_SUBS-1:0] report_pending;
   logic [SEG_SUBS-1:0] list_write;
   logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index;
@@ -348,6 +349,7 @@ module segment_engine
     .rearm_mask(rearm_mask),
     .list_slot(list_slot),
     .list_retry(list_retry),
+    .list_retried(list_retried),
     .report_pending(report_pending),
     .list_write(list_write),
     .list_write_index(list_write_index),
@@ -457,6 +459,7 @@ module segment_engine
     .rearm_mask(rearm_mask),
     .list_slot(list_slot),
     .list_retry(list_retry),
+    .list_retried(list_retried),
     .report_pending(report_pending),
     .listed_mask(listed_mask),
     .oldest_valid(oldest_valid),
