@@ -294,64 +294,103 @@ module seg_packer
   // The write is registered to keep the decision off the list's input paths. Until it lands, the
   // decision treats a pending drop as a pending report, and the ring retires only up to the
   // commit pointer of the cycle before.
-  logic [SEG_SUBS-1:0] list_write_next;
-  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index_next;
-  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot_next;
-  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset_next;
-  logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry_next;
-  logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state_next;
-  logic [SEG_SUBS-1:0] list_free_next;
-  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_free_index_next;
+  logic [LANES-1:0][INDEX_BITS-1:0] write_target;
 
   always_comb begin
-    list_write_next = '0;
-    list_write_index_next = '0;
-    list_write_slot_next = '0;
-    list_write_offset_next = '0;
-    list_write_retry_next = '0;
-    list_write_state_next = '0;
-    list_free_next = '0;
-    list_free_index_next = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      logic [1:0] sub;
-      logic [INDEX_BITS-1:0] target;
-      sub = decide_sub[lane];
-      target = INDEX_BITS'(agg_count[sub]);
+      write_target[lane] = INDEX_BITS'(agg_count[decide_sub[lane]]);
       if (drop[lane] && decide_rearm[lane]) begin
-        target = decide_index[lane];
-      end
-      if (accept[lane] || drop[lane]) begin
-        list_write_next[sub] = 1'b1;
-        list_write_index_next[sub] = target;
-        list_write_slot_next[sub] = decide_slot[lane];
-        list_write_offset_next[sub] = opening[lane] ? '0 : sn_offset[lane][OFFSET_BITS-1:0];
-        list_write_retry_next[sub] = decide_retry[lane];
-        list_write_state_next[sub] = accept[lane] ? ENTRY_FLIGHT : ENTRY_DROPPED;
-      end
-      if (accept[lane] && decide_rearm[lane] && decide_index[lane] != target) begin
-        list_free_next[sub] = 1'b1;
-        list_free_index_next[sub] = decide_index[lane];
+        write_target[lane] = decide_index[lane];
       end
     end
   end
+
+  // Register the writes per lane
+  logic [LANES-1:0] lane_write;
+  logic [LANES-1:0] lane_free;
+  logic [LANES-1:0][1:0] lane_write_sub;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_write_index;
+  logic [LANES-1:0][SLOT_BITS-1:0] lane_write_slot;
+  logic [LANES-1:0][OFFSET_BITS-1:0] lane_write_offset;
+  logic [LANES-1:0][RETRY_BITS-1:0] lane_write_retry;
+  logic [LANES-1:0][ENTRY_BITS-1:0] lane_write_state;
+  logic [LANES-1:0][INDEX_BITS-1:0] lane_free_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_write <= '0;
-      list_free <= '0;
+      lane_write <= '0;
+      lane_free <= '0;
     end else begin
-      list_write <= list_write_next;
-      list_free <= list_free_next;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_write[lane] <= accept[lane] | drop[lane];
+        lane_free[lane] <= accept[lane] & decide_rearm[lane] & (decide_index[lane] != write_target[lane]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    list_write_index <= list_write_index_next;
-    list_write_slot <= list_write_slot_next;
-    list_write_offset <= list_write_offset_next;
-    list_write_retry <= list_write_retry_next;
-    list_write_state <= list_write_state_next;
-    list_free_index <= list_free_index_next;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_write_sub[lane] <= decide_sub[lane];
+      lane_write_index[lane] <= write_target[lane];
+      lane_write_slot[lane] <= decide_slot[lane];
+      lane_write_offset[lane] <= opening[lane] ? '0 : sn_offset[lane][OFFSET_BITS-1:0];
+      lane_write_retry[lane] <= decide_retry[lane];
+      lane_write_state[lane] <= accept[lane] ? ENTRY_FLIGHT : ENTRY_DROPPED;
+      lane_free_index[lane] <= decide_index[lane];
+    end
+  end
+
+  // Route each lane's write to its subchannel
+  // When the lanes divide the subchannels, a subchannel is only ever decided in the lane of its own
+  // residue, so its list takes that lane's registers without a select. Three lanes turn through every
+  // subchannel and take the writing lane instead.
+  localparam bit RESIDUE_LANES = (SEG_SUBS % LANES) == 0;
+
+  always_comb begin
+    for (int sub = 0; sub < SEG_SUBS; sub++) begin
+      int source;
+      source = sub % LANES;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!RESIDUE_LANES && lane_write[lane] && lane_write_sub[lane] == 2'(sub)) begin
+          source = lane;
+        end
+      end
+      list_write[sub] = lane_write[source] & (lane_write_sub[source] == 2'(sub));
+      list_free[sub] = lane_free[source] & (lane_write_sub[source] == 2'(sub));
+      list_write_index[sub] = lane_write_index[source];
+      list_write_slot[sub] = lane_write_slot[source];
+      list_write_offset[sub] = lane_write_offset[source];
+      list_write_retry[sub] = lane_write_retry[source];
+      list_write_state[sub] = lane_write_state[source];
+      list_free_index[sub] = lane_free_index[source];
+    end
+  end
+
+  // Checks start at the first reset, since gate-level runs begin from a random state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check the lane rule of the list writes
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (RESIDUE_LANES && decide_valid[lane]) begin
+          assert (int'(decide_sub[lane]) % LANES == lane)
+            else $error("lane %0d decided subchannel %0d", lane, decide_sub[lane]);
+        end
+        for (int other = lane + 1; other < LANES; other++) begin
+          if (lane_write[lane] && lane_write[other]) begin
+            assert (lane_write_sub[lane] != lane_write_sub[other])
+              else $error("lanes %0d and %0d wrote list %0d together", lane, other, lane_write_sub[lane]);
+          end
+        end
+      end
+    end
   end
 
   always_comb begin

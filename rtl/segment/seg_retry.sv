@@ -169,10 +169,11 @@ module seg_retry
   end
 
   // Collect the four bitmap beats, then ask for resolution
+  // Only sent entries can be acknowledged, and the list in flight does not change, so the bitmap is
+  // masked with the sent entries as it is taken.
   logic request_valid;
   logic [1:0] request_sub;
   logic [AGG_MAX-1:0] request_acked;
-  logic [AGG_MAX-1:0] request_flight;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,7 +183,6 @@ module seg_retry
       request_valid <= 1'b0;
       request_sub <= '0;
       request_acked <= '0;
-      request_flight <= '0;
     end else begin
       request_valid <= 1'b0;
       if (header) begin
@@ -190,8 +190,7 @@ module seg_retry
         if (collecting) begin
           request_valid <= 1'b1;
           request_sub <= collect_sub;
-          request_acked <= collect_acked;
-          request_flight <= flight_mask[collect_sub];
+          request_acked <= collect_acked & flight_mask[collect_sub];
         end
         collecting <= header_accept;
         beat_count <= '0;
@@ -203,8 +202,7 @@ module seg_retry
           collecting <= 1'b0;
           request_valid <= 1'b1;
           request_sub <= collect_sub;
-          request_acked <= collect_acked | beat_acked;
-          request_flight <= flight_mask[collect_sub];
+          request_acked <= (collect_acked | beat_acked) & flight_mask[collect_sub];
         end
       end
     end
@@ -293,14 +291,8 @@ module seg_retry
   logic [SEG_SUBS-1:0][STA_BITS-1:0] ack_station;
   logic [COUNT_BITS-1:0] resolve_acks;
 
-  // Count from the sent entries that the retry list found, since a timeout acknowledges nothing
-  // The list of a subchannel in flight does not change, so its sent entries are taken with the bitmap.
-  always_comb begin
-    resolve_acks = '0;
-    for (int entry = 0; entry < AGG_MAX; entry++) begin
-      resolve_acks = resolve_acks + COUNT_BITS'(request_valid && request_acked[entry] && request_flight[entry]);
-    end
-  end
+  // Count the sent entries that the retry list found, since a timeout acknowledges nothing
+  assign resolve_acks = request_valid ? COUNT_BITS'($countones(request_acked)) : '0;
 
   // Choose the next drop to report
   // The choice is registered in one cycle and carried out in the next, so a drop takes two cycles
