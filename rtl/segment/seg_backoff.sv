@@ -171,6 +171,7 @@ module seg_backoff import dso_pkg::*; (
   logic [SEG_SUBS-1:0] idle_tick;
   logic [SEG_SUBS-1:0] nav_busy;
   logic [SEG_SUBS-1:0] pifs_idle;
+  logic [SEG_SUBS-1:0][7:0] idle_count;
 
   for (genvar sub = 0; sub < SEG_SUBS; sub++) begin : g_medium
     seg_backoff_medium u_medium (
@@ -188,7 +189,8 @@ module seg_backoff import dso_pkg::*; (
       .restart(restart[sub]),
       .idle_tick(idle_tick[sub]),
       .nav_busy(nav_busy[sub]),
-      .pifs_idle(pifs_idle[sub])
+      .pifs_idle(pifs_idle[sub]),
+      .idle_count(idle_count[sub])
     );
   end
 
@@ -204,6 +206,7 @@ module seg_backoff import dso_pkg::*; (
         .rst_n(rst_n),
         .restart(restart[sub]),
         .idle_tick(idle_tick[sub]),
+        .idle_count(idle_count[sub]),
         .aifs_last(aifs_last[ac]),
         .slot_last(slot_last),
         .ecw_min(ecw_min[ac]),

@@ -4,6 +4,7 @@ module seg_backoff_lane (
   input  logic rst_n,
   input  logic restart,
   input  logic idle_tick,
+  input  logic [7:0] idle_count,
   input  logic [7:0] aifs_last,
   input  logic [3:0] slot_last,
   input  logic [3:0] ecw_min,
@@ -16,7 +17,7 @@ module seg_backoff_lane (
   output logic zero_elapsed
 );
 
-  logic [7:0] timer;
+  logic [3:0] slot_timer;
   logic aifs_done;
   logic [9:0] backoff;
   logic [3:0] stage;
@@ -44,25 +45,26 @@ module seg_backoff_lane (
     end
   end
 
-  // Count AIFS, then slots
-  // The timer counts up from zero to the last microsecond of the period, so a value written
-  // after reset or in mid-count takes effect without a restart.
-  assign timer_end = timer >= (aifs_done ? 8'(slot_last) : aifs_last);
+  // Count AIFS on the medium's idle count, then slots on the lane's own timer
+  // Both counts run up from zero to the last microsecond of the period, so a value written
+  // after reset or in mid-count takes effect without a restart. The idle count restarts with
+  // the lane, so it equals the lane's AIFS count until AIFS ends.
+  assign timer_end = aifs_done ? (slot_timer >= slot_last) : (idle_count >= aifs_last);
   assign slot_end = idle_tick & aifs_done & timer_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      timer <= '0;
+      slot_timer <= '0;
       aifs_done <= 1'b0;
     end else if (restart) begin
-      timer <= '0;
+      slot_timer <= '0;
       aifs_done <= 1'b0;
     end else if (idle_tick) begin
       if (timer_end) begin
-        timer <= '0;
+        slot_timer <= '0;
         aifs_done <= 1'b1;
-      end else begin
-        timer <= timer + 8'd1;
+      end else if (aifs_done) begin
+        slot_timer <= slot_timer + 4'd1;
       end
     end
   end
@@ -108,5 +110,24 @@ module seg_backoff_lane (
   // Report the lane state
   assign zero_elapsed = backoff_zero & aifs_done;
   assign ready = zero_elapsed & armed & !draw & !result_valid;
+
+  // Checks start at the first reset, since gate-level runs begin from a random state
+  // verilator lint_off PROCASSINIT
+  logic checks_on = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  // Check that the slot timer rests during AIFS and fits the longest slot
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (aifs_done || slot_timer == '0) else $error("slot timer ran during AIFS");
+      assert (slot_timer <= 4'd14) else $error("slot timer passed the longest slot");
+    end
+  end
 
 endmodule

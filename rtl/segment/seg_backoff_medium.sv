@@ -14,7 +14,8 @@ module seg_backoff_medium (
   output logic restart,
   output logic idle_tick,
   output logic nav_busy,
-  output logic pifs_idle
+  output logic pifs_idle,
+  output logic [7:0] idle_count
 );
 
   logic tick;
@@ -24,7 +25,6 @@ module seg_backoff_medium (
   logic raise;
   logic raise_pending;
   logic busy_interval;
-  logic [5:0] idle_us;
 
   // Register the tick
   always_ff @(posedge clk) begin
@@ -85,17 +85,18 @@ module seg_backoff_medium (
     end
   end
 
-  // Measure idle time for the PIFS flag
+  // Count idle microseconds for PIFS and for the AIFS of every lane
+  // The count holds at 255, the longest AIFS, so it equals a lane's AIFS count until that ends.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      idle_us <= '0;
+      idle_count <= '0;
     end else if (restart) begin
-      idle_us <= '0;
-    end else if (idle_tick && idle_us != '1) begin
-      idle_us <= idle_us + 6'd1;
+      idle_count <= '0;
+    end else if (idle_tick && idle_count != '1) begin
+      idle_count <= idle_count + 8'd1;
     end
   end
 
-  assign pifs_idle = idle_us != '0 && idle_us >= pifs_us;
+  assign pifs_idle = idle_count != '0 && idle_count >= 8'(pifs_us);
 
 endmodule
