@@ -80,18 +80,26 @@ module seg_packer
 
   // Assign subchannels to lanes
   // With fewer lanes than subchannels the assignment turns by LANES every cycle, so every
-  // subchannel gets LANES turns in four cycles.
+  // subchannel gets LANES turns in four cycles. Only the bits that turn are held in a register.
+  // The low bits that a step of LANES never changes stay constant, so that lane k keeps the
+  // subchannels equal to k modulo the step and every select by subchannel shrinks to match.
+  localparam int FIXED_BITS = (LANES % 4 == 0) ? 2 : (LANES % 2 == 0) ? 1 : 0;
+  localparam int TURN_BITS = 2 - FIXED_BITS;
   logic [1:0] rotation;
   logic [LANES-1:0][1:0] lane_sub;
 
   if (ROTATE) begin : g_rotation
+    logic [TURN_BITS-1:0] turn;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        rotation <= '0;
+        turn <= '0;
       end else begin
-        rotation <= rotation + 2'(LANES);
+        turn <= turn + TURN_BITS'(LANES >> FIXED_BITS);
       end
     end
+
+    assign rotation = 2'(turn) << FIXED_BITS;
   end else begin : g_no_rotation
     assign rotation = '0;
   end
@@ -596,6 +604,22 @@ module seg_packer
       for (int sub = 0; sub < SEG_SUBS; sub++) begin
         agg_over_limit[sub] <= (agg_count[sub] != '0) & agg_settled[sub] & ~new_aggregate[sub] & ~unpack[sub] &
                                (SYM_BITS'(agg_symbols[sub]) > limit_symbols[agg_ac[sub]]);
+      end
+    end
+  end
+
+  // Check that each lane decides only the subchannels of its own residue
+  // The selects by subchannel are built for this residue alone, since the low bits of the turn are
+  // constant.
+  if (SEG_SUBS % LANES == 0) begin : g_lane_check
+    always_ff @(posedge clk) begin
+      if (checks_on && rst_n) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (decide_valid[lane]) begin
+            assert (int'(decide_sub[lane]) % LANES == lane)
+              else $error("lane %0d decided subchannel %0d", lane, decide_sub[lane]);
+          end
+        end
       end
     end
   end
