@@ -78,8 +78,8 @@ module seg_lane
 
   // Skid entries for words that arrive while the lane is held
   logic [1:0] skid_count;
-  source_t [1:0] skid_source;
-  logic [1:0][D_RETRY-1:0] skid_word;
+  source_t skid_head_source;
+  logic [D_RETRY-1:0] skid_head_word;
 
   // Stages 3 to 5
   logic decode_valid;
@@ -123,8 +123,8 @@ module seg_lane
 
   always_comb begin
     if (skid_count != '0) begin
-      word = skid_word[0];
-      head_source = skid_source[0];
+      word = skid_head_word;
+      head_source = skid_head_source;
     end else begin
       word = ring_data[arrive_source.sub][D_RETRY-1:0];
       head_source = arrive_source;
@@ -140,18 +140,12 @@ module seg_lane
     if (!rst_n) begin
       read_valid <= 1'b0;
       arrive_valid <= 1'b0;
-      skid_count <= '0;
       decode_valid <= 1'b0;
       limit_valid <= 1'b0;
       decide_valid <= 1'b0;
     end else begin
       read_valid <= issue_valid & ~flush[issue_source.sub];
       arrive_valid <= read_valid & ~flush[read_source.sub];
-      if (!ROTATE && flush[HOME_SUB]) begin
-        skid_count <= '0;
-      end else begin
-        skid_count <= skid_count - 2'(head_take & (skid_count != '0)) + 2'(arrive_push);
-      end
       if (head_take) begin
         decode_valid <= ~flush[head_source.sub];
       end else begin
@@ -226,21 +220,46 @@ module seg_lane
     arrive_source <= read_source;
   end
 
-  // Fill the skid entries in arrival order
-  always_ff @(posedge lane_clk) begin
-    if (head_take && skid_count != '0) begin
-      skid_source[0] <= skid_source[1];
-      skid_word[0] <= skid_word[1];
-    end
-    if (arrive_push) begin
-      if (skid_count == 2'd0 || (skid_count == 2'd1 && head_take)) begin
-        skid_source[0] <= arrive_source;
-        skid_word[0] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+  // Build the skid entries only where the lane can be held
+  // Turning lanes flush instead of holding, so their words never wait.
+  if (ROTATE) begin : g_no_skid
+    assign skid_count = '0;
+    assign skid_head_source = '0;
+    assign skid_head_word = '0;
+  end else begin : g_skid
+    source_t [1:0] skid_source;
+    logic [1:0][D_RETRY-1:0] skid_word;
+
+    // Count the entries, and drop them with a flush of the lane's subchannel
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_count <= '0;
+      end else if (flush[HOME_SUB]) begin
+        skid_count <= '0;
       end else begin
-        skid_source[1] <= arrive_source;
-        skid_word[1] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+        skid_count <= skid_count - 2'(head_take & (skid_count != '0)) + 2'(arrive_push);
       end
     end
+
+    // Fill the entries in arrival order
+    always_ff @(posedge lane_clk) begin
+      if (head_take && skid_count != '0) begin
+        skid_source[0] <= skid_source[1];
+        skid_word[0] <= skid_word[1];
+      end
+      if (arrive_push) begin
+        if (skid_count == 2'd0 || (skid_count == 2'd1 && head_take)) begin
+          skid_source[0] <= arrive_source;
+          skid_word[0] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+        end else begin
+          skid_source[1] <= arrive_source;
+          skid_word[1] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+        end
+      end
+    end
+
+    assign skid_head_source = skid_source[0];
+    assign skid_head_word = skid_word[0];
   end
 
   // Decode the ring word
