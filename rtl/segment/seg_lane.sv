@@ -4,8 +4,7 @@ module seg_lane
   import seg_pkg::*;
 #(
   parameter bit ROTATE = 1'b0,
-  parameter int HOME_SUB = 0,
-  parameter int SLACK_BITS = LIMIT_BITS + 1
+  parameter int HOME_SUB = 0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -39,7 +38,7 @@ module seg_lane
   output logic [1:0] decide_width,
   output logic [1:0] decide_nss,
   output logic [1:0] decide_ac,
-  output logic [17:0] decide_bits,
+  output logic [WORD_BITS-1:0] decide_words,
   output logic signed [SLACK_BITS-1:0] decide_slack,
   output logic [NDBPS_BITS-1:0] decide_ndbps,
   output logic [RECIP_BITS-1:0] decide_recip,
@@ -323,7 +322,7 @@ module seg_lane
   logic [1:0] limit_width;
   logic [1:0] limit_nss;
   logic [1:0] limit_ac;
-  logic [17:0] limit_bits;
+  logic [WORD_BITS-1:0] limit_words;
   logic [SYM_BITS+8:0] limit_product_low;
   logic [SYM_BITS+8:0] limit_product_high;
   logic [NDBPS_BITS-1:0] limit_ndbps;
@@ -338,7 +337,7 @@ module seg_lane
     limit_width <= decode_width;
     limit_nss <= decode_nss;
     limit_ac <= decode_ac;
-    limit_bits <= {decode_words, 5'd0};
+    limit_words <= decode_words;
     limit_product_low <= (SYM_BITS + 9)'(decode_limit[0]) * (SYM_BITS + 9)'(decode_ndbps[8:0]);
     limit_product_high <= (SYM_BITS + 9)'(decode_limit[1]) * (SYM_BITS + 9)'(decode_ndbps[NDBPS_BITS-1:9]);
     limit_ndbps <= decode_ndbps;
@@ -346,7 +345,14 @@ module seg_lane
     limit_shift <= decode_shift;
   end
 
-  // Stage 5: room left under the limit once this MPDU is in
+  // Stage 5: room left under the limit once this MPDU is in, in words
+  // With the aggregate at 16 + 32 x B bits and this MPDU at 32 x W bits, the sum exceeds the limit
+  // product P exactly when B > floor((P - 16) / 32) - W, which is the room held here. The floor is
+  // (P + 16) / 32 - 1, and the low partial product alone decides the carry out of the low five bits.
+  logic [SYM_BITS+3:0] limit_room_low;
+
+  assign limit_room_low = (SYM_BITS + 4)'((limit_product_low + (SYM_BITS + 9)'(16)) >> 5);
+
   always_ff @(posedge decide_clk) begin
     decide_source <= limit_source;
     decide_station <= limit_station;
@@ -355,9 +361,9 @@ module seg_lane
     decide_width <= limit_width;
     decide_nss <= limit_nss;
     decide_ac <= limit_ac;
-    decide_bits <= limit_bits;
-    decide_slack <= $signed(SLACK_BITS'(limit_product_low)) + $signed(SLACK_BITS'(limit_product_high) << 9) -
-                    $signed(SLACK_BITS'(limit_bits));
+    decide_words <= limit_words;
+    decide_slack <= $signed(SLACK_BITS'(limit_room_low)) + $signed(SLACK_BITS'(limit_product_high) << 4) -
+                    $signed(SLACK_BITS'(limit_words)) - SLACK_BITS'(1);
     decide_ndbps <= limit_ndbps;
     decide_recip <= limit_recip;
     decide_shift <= limit_shift;

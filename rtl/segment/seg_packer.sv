@@ -66,11 +66,12 @@ module seg_packer
 
   localparam int LANES = PACKER_LANES;
   localparam bit ROTATE = (LANES != SEG_SUBS);
-  localparam int SLACK_BITS = LIMIT_BITS + 1;
   // Wait out the divider input register, its four stages and the symbols register
   localparam int SETTLE_CYCLES = 5;
 
   // Per-subchannel packing state
+  // The used bits of an aggregate are held in words, zero while it is empty.
+  logic [SEG_SUBS-1:0][TOTAL_WORD_BITS-1:0] agg_words;
   logic [SEG_SUBS-1:0] hold_blocked;
   logic [SEG_SUBS-1:0][COUNT_BITS-1:0] walk_issue;
   logic [SEG_SUBS-1:0][COUNT_BITS-1:0] walk_commit;
@@ -190,7 +191,7 @@ module seg_packer
   logic [LANES-1:0][1:0] decide_width;
   logic [LANES-1:0][1:0] decide_nss;
   logic [LANES-1:0][1:0] decide_ac;
-  logic [LANES-1:0][17:0] decide_bits;
+  logic [LANES-1:0][WORD_BITS-1:0] decide_words;
   logic signed [LANES-1:0][SLACK_BITS-1:0] decide_slack;
   logic [LANES-1:0][NDBPS_BITS-1:0] decide_ndbps;
   logic [LANES-1:0][RECIP_BITS-1:0] decide_recip;
@@ -199,8 +200,7 @@ module seg_packer
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     seg_lane #(
       .ROTATE(ROTATE),
-      .HOME_SUB(lane),
-      .SLACK_BITS(SLACK_BITS)
+      .HOME_SUB(lane)
     ) u_lane (
       .clk(clk),
       .rst_n(rst_n),
@@ -228,7 +228,7 @@ module seg_packer
       .decide_width(decide_width[lane]),
       .decide_nss(decide_nss[lane]),
       .decide_ac(decide_ac[lane]),
-      .decide_bits(decide_bits[lane]),
+      .decide_words(decide_words[lane]),
       .decide_slack(decide_slack[lane]),
       .decide_ndbps(decide_ndbps[lane]),
       .decide_recip(decide_recip[lane]),
@@ -244,14 +244,13 @@ module seg_packer
   logic [LANES-1:0] opening;
   logic [LANES-1:0] filled;
   logic [LANES-1:0] flush_lane;
-  logic [LANES-1:0][USED_BITS-1:0] total_next;
+  logic [LANES-1:0][TOTAL_WORD_BITS-1:0] words_next;
   logic [LANES-1:0][SN_BITS-1:0] sn_offset;
   logic [SEG_SUBS-1:0] drop_landing;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [1:0] sub;
-      logic [USED_BITS-1:0] base;
       logic frozen;
       logic held;
       logic stall;
@@ -261,8 +260,7 @@ module seg_packer
       logic window_end;
       sub = decide_sub[lane];
       opening[lane] = agg_count[sub] == '0;
-      base = opening[lane] ? USED_BITS'(16) : agg_total[sub];
-      over_limit = $signed({{(SLACK_BITS - USED_BITS){1'b0}}, base}) > $signed(decide_slack[lane]);
+      over_limit = $signed({{(SLACK_BITS - TOTAL_WORD_BITS){1'b0}}, agg_words[sub]}) > $signed(decide_slack[lane]);
       sn_offset[lane] = decide_sn[lane] - agg_first_sn[sub];
       station_change = decide_station[lane] != agg_station[sub];
       rate_change = {decide_mcs[lane], decide_width[lane], decide_nss[lane]} !=
@@ -278,7 +276,7 @@ module seg_packer
       drop[lane] = decide_valid[lane] & ~stall & opening[lane] & over_limit;
       accept[lane] = decide_valid[lane] & ~stall & ~close[lane] & ~drop[lane];
       filled[lane] = accept[lane] & (agg_count[sub] == COUNT_BITS'(AGG_MAX - 1));
-      total_next[lane] = base + USED_BITS'(decide_bits[lane]);
+      words_next[lane] = agg_words[sub] + TOTAL_WORD_BITS'(decide_words[lane]);
       flush_lane[lane] = decide_valid[lane] & ((stall & ~lane_hold[lane]) | close[lane] | filled[lane]);
     end
   end
@@ -430,7 +428,7 @@ module seg_packer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       agg_count <= '0;
-      agg_total <= '0;
+      agg_words <= '0;
       agg_closed <= '0;
       hold_blocked <= '0;
       walk_issue <= '0;
@@ -475,7 +473,7 @@ module seg_packer
         sub = decide_sub[lane];
         if (accept[lane]) begin
           agg_count[sub] <= agg_count[sub] + 1'b1;
-          agg_total[sub] <= total_next[lane];
+          agg_words[sub] <= words_next[lane];
           settle_count[sub] <= 3'(SETTLE_CYCLES);
         end
         if (close[lane] || filled[lane]) begin
@@ -490,12 +488,20 @@ module seg_packer
       for (int sub = 0; sub < SEG_SUBS; sub++) begin
         if (new_aggregate[sub] || unpack[sub]) begin
           agg_count[sub] <= '0;
-          agg_total[sub] <= '0;
+          agg_words[sub] <= '0;
           agg_closed[sub] <= 1'b0;
           walk_issue[sub] <= '0;
           walk_commit[sub] <= '0;
         end
       end
+    end
+  end
+
+  // Give the pad the used bits of the aggregate
+  // An empty aggregate reads 16, but the pad reads only members, which are never empty.
+  always_comb begin
+    for (int sub = 0; sub < SEG_SUBS; sub++) begin
+      agg_total[sub] = {agg_words[sub], TOTAL_LOW_BITS};
     end
   end
 
@@ -529,7 +535,7 @@ module seg_packer
   // Convert each new total to symbols
   logic [LANES-1:0] divide_valid;
   logic [LANES-1:0][1:0] divide_sub;
-  logic [LANES-1:0][USED_BITS-1:0] divide_total;
+  logic [LANES-1:0][TOTAL_WORD_BITS-1:0] divide_words;
   logic [LANES-1:0][RECIP_BITS-1:0] divide_recip;
   logic [LANES-1:0][SHIFT_BITS-1:0] divide_shift;
   logic [LANES-1:0] quotient_valid;
@@ -548,7 +554,7 @@ module seg_packer
     for (int lane = 0; lane < LANES; lane++) begin
       if (accept[lane]) begin
         divide_sub[lane] <= decide_sub[lane];
-        divide_total[lane] <= total_next[lane];
+        divide_words[lane] <= words_next[lane];
         divide_recip[lane] <= decide_recip[lane];
         divide_shift[lane] <= decide_shift[lane];
       end
@@ -561,7 +567,7 @@ module seg_packer
       .rst_n(rst_n),
       .in_valid(divide_valid[lane]),
       .in_tag(divide_sub[lane]),
-      .used_bits(divide_total[lane]),
+      .used_bits({divide_words[lane], TOTAL_LOW_BITS}),
       .reciprocal(divide_recip[lane]),
       .shift(divide_shift[lane]),
       .out_valid(quotient_valid[lane]),
@@ -604,6 +610,16 @@ module seg_packer
       for (int sub = 0; sub < SEG_SUBS; sub++) begin
         agg_over_limit[sub] <= (agg_count[sub] != '0) & agg_settled[sub] & ~new_aggregate[sub] & ~unpack[sub] &
                                (SYM_BITS'(agg_symbols[sub]) > limit_symbols[agg_ac[sub]]);
+      end
+    end
+  end
+
+  // Check that an empty aggregate holds no words, since the room compare starts from them
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      for (int sub = 0; sub < SEG_SUBS; sub++) begin
+        assert (agg_count[sub] != '0 || agg_words[sub] == '0)
+          else $error("empty aggregate on subchannel %0d holds %0d words", sub, agg_words[sub]);
       end
     end
   end

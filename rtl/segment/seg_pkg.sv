@@ -24,6 +24,14 @@ package seg_pkg;
   localparam int INDEX_BITS = 5;
   localparam int WORD_BITS = 13;
   localparam int LIMIT_BITS = 26;
+
+  // Used bits held as 32-bit words
+  // A packed total is always 16 + 32 x W, so only W is held and the low five bits read 10000.
+  localparam int TOTAL_WORD_BITS = USED_BITS - 5;
+  localparam logic [4:0] TOTAL_LOW_BITS = 5'b10000;
+
+  // Room left under a TXOP limit in words, signed, for a limit product below 2^25
+  localparam int SLACK_BITS = LIMIT_BITS - 4;
   localparam int TIMER_BITS = 13;
 
   // Slot list entry states
