@@ -7,7 +7,7 @@ module seg_pad
   input  logic rst_n,
   input  logic scan_en,
   input  logic [SEG_SUBS-1:0] start,
-  input  logic [SEG_SUBS-1:0][SYM_BITS-1:0] end_symbols,
+  input  logic [SYM_BITS-1:0] end_symbols,
 
   // Frozen aggregates
   input  logic [SEG_SUBS-1:0][COUNT_BITS-1:0] agg_count,
@@ -24,65 +24,71 @@ module seg_pad
 );
 
   localparam int PRODUCT_WIDTH = SYM_BITS + NDBPS_BITS;
+  localparam int MULTIPLIERS = SEG_SUBS / 2;
 
-  logic [SEG_SUBS-1:0] multiply_valid;
-  logic [SEG_SUBS-1:0] subtract_valid;
+  // Step a group through its two slots
+  // Every member of a group starts in the same cycle. Multiplier m takes subchannel 2m in the start
+  // cycle and subchannel 2m + 1 in the next, and adds each one a cycle later, so that every pad is in
+  // its command register by the cycle of the command.
+  logic [SEG_SUBS-1:0] members;
+  logic odd_slot;
+  logic last_add;
   logic pad_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      members <= '0;
+      odd_slot <= 1'b0;
+      last_add <= 1'b0;
+      tx_valid <= '0;
+    end else begin
+      if (|start) begin
+        members <= start;
+      end
+      odd_slot <= |start;
+      last_add <= odd_slot;
+      tx_valid <= last_add ? members : '0;
+    end
+  end
 
   clock_gate u_pad_gate (
     .clk(clk),
-    .enable((|start) | (|multiply_valid) | (|subtract_valid) | ~rst_n),
+    .enable((|start) | odd_slot | last_add),
     .test_enable(scan_en),
     .gated_clk(pad_clk)
   );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      multiply_valid <= '0;
-      subtract_valid <= '0;
-      tx_valid <= '0;
-    end else begin
-      multiply_valid <= start;
-      subtract_valid <= multiply_valid;
-      tx_valid <= subtract_valid;
-    end
-  end
-
   // Form end x N_DBPS - used bits in carry-save form
   // The rows of the product, the inverted used bits and the 1 that completes their negation are
-  // reduced to two, so that the only carry chain comes in the next cycle.
-  logic [SYM_BITS-1:0] multiply_end;
-  logic [SEG_SUBS-1:0][CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] pad_rows;
-  logic [SEG_SUBS-1:0][1:0][PRODUCT_WIDTH-1:0] pad_saved;
-
-  always_comb begin
-    pad_rows = '0;
-    for (int sub = 0; sub < SEG_SUBS; sub++) begin
-      for (int row = 0; row < SYM_BITS; row++) begin
-        pad_rows[sub][row] = end_symbols[sub][row] ? (CARRY_SAVE_BITS'(agg_ndbps[sub]) << row) : '0;
-      end
-      pad_rows[sub][SYM_BITS] = CARRY_SAVE_BITS'(~PRODUCT_WIDTH'(agg_total[sub]));
-      pad_rows[sub][SYM_BITS + 1] = CARRY_SAVE_BITS'(1);
-    end
-  end
+  // reduced to two, so that the only carry chain comes in the next cycle. The segment holds the
+  // common end from its end_valid to the next one, so both slots and the commands read it directly.
+  logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] pad_saved;
 
   always_ff @(posedge pad_clk) begin
-    multiply_end <= end_symbols[0];
-    for (int sub = 0; sub < SEG_SUBS; sub++) begin
-      logic [1:0][CARRY_SAVE_BITS-1:0] rows;
-      rows = carry_save(pad_rows[sub]);
-      pad_saved[sub] <= {PRODUCT_WIDTH'(rows[1]), PRODUCT_WIDTH'(rows[0])};
+    for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
+      logic [1:0] sub;
+      logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] rows;
+      logic [1:0][CARRY_SAVE_BITS-1:0] sums;
+      sub = 2'(2 * multiplier) + 2'(odd_slot);
+      rows = '0;
+      for (int row = 0; row < SYM_BITS; row++) begin
+        rows[row] = end_symbols[row] ? (CARRY_SAVE_BITS'(agg_ndbps[sub]) << row) : '0;
+      end
+      rows[SYM_BITS] = CARRY_SAVE_BITS'(~PRODUCT_WIDTH'(agg_total[sub]));
+      rows[SYM_BITS + 1] = CARRY_SAVE_BITS'(1);
+      sums = carry_save(rows);
+      pad_saved[multiplier] <= {PRODUCT_WIDTH'(sums[1]), PRODUCT_WIDTH'(sums[0])};
     end
   end
 
-  // Add the two rows
-  logic [SYM_BITS-1:0] subtract_end;
+  // Add the two rows into the command's pad field
   logic [SEG_SUBS-1:0][PRODUCT_WIDTH-1:0] pad_bits;
 
   always_ff @(posedge pad_clk) begin
-    subtract_end <= multiply_end;
-    for (int sub = 0; sub < SEG_SUBS; sub++) begin
-      pad_bits[sub] <= pad_saved[sub][0] + pad_saved[sub][1];
+    for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
+      if (odd_slot || last_add) begin
+        pad_bits[2 * multiplier + int'(last_add)] <= pad_saved[multiplier][0] + pad_saved[multiplier][1];
+      end
     end
   end
 
@@ -107,22 +113,39 @@ module seg_pad
     end
   end
 
-  // Build the commands
-  always_ff @(posedge pad_clk) begin
+  // Check that a group starts only once the slots of the last one are free
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
+      assert (!((|start) && (odd_slot || last_add))) else $error("pad started during the slots of another group");
+    end
+  end
+
+  // Check that the common end holds from the start of a group to its commands
+  logic [SYM_BITS-1:0] started_end;
+
+  always_ff @(posedge clk) begin
+    if (|start) begin
+      started_end <= end_symbols;
+    end
+    if (checks_on && rst_n && (odd_slot || last_add || (|tx_valid))) begin
+      assert (end_symbols == started_end) else $error("common end changed while padding");
+    end
+  end
+
+  // Build the commands from the frozen aggregates
+  // The fields are read straight from their registers and are valid only with tx_valid. The
+  // aggregates stay frozen from the grant until the exchange resolves, long after the command.
+  always_comb begin
     for (int sub = 0; sub < SEG_SUBS; sub++) begin
-      if (!rst_n) begin
-        tx_cmd[sub] <= '0;
-      end else if (subtract_valid[sub]) begin
-        tx_cmd[sub] <= {
-          MPDU_COUNT_BITS'(agg_count[sub]),
-          PAD_BYTE_BITS'(pad_bits[sub] >> 3),
-          subtract_end,
-          agg_nss[sub],
-          agg_width[sub],
-          agg_mcs[sub],
-          agg_station[sub]
-        };
-      end
+      tx_cmd[sub] = {
+        MPDU_COUNT_BITS'(agg_count[sub]),
+        PAD_BYTE_BITS'(pad_bits[sub] >> 3),
+        end_symbols,
+        agg_nss[sub],
+        agg_width[sub],
+        agg_mcs[sub],
+        agg_station[sub]
+      };
     end
   end
 

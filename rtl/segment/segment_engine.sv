@@ -104,7 +104,6 @@ module segment_engine
   logic [SEG_SUBS-1:0] grant_lent_q;
   logic end_valid_q;
   logic [SYM_BITS-1:0] end_symbols_q;
-  logic [SEG_SUBS-1:0][SYM_BITS-1:0] pad_end_symbols;
   logic [SEG_SUBS-1:0] end_member_q;
   logic retry_valid_q;
   logic retry_first_q;
@@ -123,7 +122,6 @@ module segment_engine
       grant_lent_q <= '0;
       end_valid_q <= 1'b0;
       end_symbols_q <= '0;
-      pad_end_symbols <= '0;
       end_member_q <= '0;
       retry_valid_q <= 1'b0;
       retry_first_q <= 1'b0;
@@ -138,8 +136,9 @@ module segment_engine
       grant_own_q <= grant_own;
       grant_lent_q <= grant_lent;
       end_valid_q <= end_valid;
-      end_symbols_q <= end_symbols;
-      pad_end_symbols <= {SEG_SUBS{end_symbols}};
+      if (end_valid) begin
+        end_symbols_q <= end_symbols;
+      end
       end_member_q <= end_member;
       retry_valid_q <= retry_valid;
       retry_first_q <= retry_first;
@@ -428,7 +427,7 @@ module segment_engine
     .rst_n(local_rst_n),
     .scan_en(scan_en),
     .start(pad_start),
-    .end_symbols(pad_end_symbols),
+    .end_symbols(end_symbols_q),
     .agg_count(agg_count),
     .agg_total(agg_total),
     .agg_station(agg_station),
