@@ -4,6 +4,7 @@ module seg_lane
   import seg_pkg::*;
 #(
   parameter bit ROTATE = 1'b0,
+  parameter int LANES = 1,
   parameter int HOME_SUB = 0
 ) (
   input  logic clk,
@@ -47,7 +48,6 @@ module seg_lane
 
   // Slot source carried with each descriptor
   typedef struct packed {
-    logic [1:0] sub;
     logic rearm;
     logic [INDEX_BITS-1:0] index;
     logic [SLOT_BITS-1:0] slot;
@@ -60,12 +60,36 @@ module seg_lane
   source_t issue_source;
 
   assign issue_source = '{
-    sub: ROTATE ? issue_sub : 2'(HOME_SUB),
     rearm: issue_rearm,
     index: issue_index,
     slot: issue_slot,
     retry: issue_retry
   };
+
+  // Find the subchannel of each stage from the turn
+  // A turning lane is never held, so the descriptor in stage k was issued k cycles ago, when the
+  // turn stood k x LANES behind. A fixed lane serves its home subchannel alone.
+  logic [1:0] issue_stage_sub;
+  logic [1:0] read_sub;
+  logic [1:0] arrive_sub;
+  logic [1:0] decode_sub;
+  logic [1:0] limit_sub;
+
+  if (ROTATE) begin : g_turning_subs
+    assign issue_stage_sub = issue_sub;
+    assign read_sub = issue_sub - 2'(LANES);
+    assign arrive_sub = issue_sub - 2'(2 * LANES);
+    assign decode_sub = issue_sub - 2'(3 * LANES);
+    assign limit_sub = issue_sub - 2'(4 * LANES);
+    assign decide_sub = issue_sub - 2'(5 * LANES);
+  end else begin : g_fixed_subs
+    assign issue_stage_sub = 2'(HOME_SUB);
+    assign read_sub = 2'(HOME_SUB);
+    assign arrive_sub = 2'(HOME_SUB);
+    assign decode_sub = 2'(HOME_SUB);
+    assign limit_sub = 2'(HOME_SUB);
+    assign decide_sub = 2'(HOME_SUB);
+  end
 
   // Stage 1: read in the macro
   logic read_valid;
@@ -125,7 +149,7 @@ module seg_lane
       word = skid_head_word;
       head_source = skid_head_source;
     end else begin
-      word = ring_data[arrive_source.sub][D_RETRY-1:0];
+      word = ring_data[arrive_sub][D_RETRY-1:0];
       head_source = arrive_source;
     end
   end
@@ -143,22 +167,22 @@ module seg_lane
       limit_valid <= 1'b0;
       decide_valid <= 1'b0;
     end else begin
-      read_valid <= issue_valid & ~flush[issue_source.sub];
-      arrive_valid <= read_valid & ~flush[read_source.sub];
+      read_valid <= issue_valid & ~flush[issue_stage_sub];
+      arrive_valid <= read_valid & ~flush[read_sub];
       if (head_take) begin
-        decode_valid <= ~flush[head_source.sub];
+        decode_valid <= ~flush[arrive_sub];
       end else begin
-        decode_valid <= decode_valid & ~decode_move & ~flush[decode_source.sub];
+        decode_valid <= decode_valid & ~decode_move & ~flush[decode_sub];
       end
       if (decode_move) begin
-        limit_valid <= ~flush[decode_source.sub];
+        limit_valid <= ~flush[decode_sub];
       end else begin
-        limit_valid <= limit_valid & ~limit_move & ~flush[limit_source.sub];
+        limit_valid <= limit_valid & ~limit_move & ~flush[limit_sub];
       end
       if (limit_move) begin
-        decide_valid <= ~flush[limit_source.sub];
+        decide_valid <= ~flush[limit_sub];
       end else begin
-        decide_valid <= decide_valid & ~decide_free & ~flush[decide_source.sub];
+        decide_valid <= decide_valid & ~decide_free & ~flush[decide_sub];
       end
     end
   end
@@ -177,6 +201,7 @@ module seg_lane
     if (checks_on && rst_n) begin
       assert (!(arrive_push && skid_count == 2'd2 && !head_take)) else $error("lane skid overflow");
       assert (!ROTATE || !arrive_push) else $error("turning lane held");
+      assert (!ROTATE || !hold) else $error("turning lane asked to hold");
     end
   end
 
@@ -249,10 +274,10 @@ module seg_lane
       if (arrive_push) begin
         if (skid_count == 2'd0 || (skid_count == 2'd1 && head_take)) begin
           skid_source[0] <= arrive_source;
-          skid_word[0] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+          skid_word[0] <= ring_data[arrive_sub][D_RETRY-1:0];
         end else begin
           skid_source[1] <= arrive_source;
-          skid_word[1] <= ring_data[arrive_source.sub][D_RETRY-1:0];
+          skid_word[1] <= ring_data[arrive_sub][D_RETRY-1:0];
         end
       end
     end
@@ -369,7 +394,6 @@ module seg_lane
     decide_shift <= limit_shift;
   end
 
-  assign decide_sub = decide_source.sub;
   assign decide_rearm = decide_source.rearm;
   assign decide_index = decide_source.index;
   assign decide_slot = decide_source.slot;

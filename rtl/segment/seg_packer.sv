@@ -200,6 +200,7 @@ module seg_packer
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     seg_lane #(
       .ROTATE(ROTATE),
+      .LANES(LANES),
       .HOME_SUB(lane)
     ) u_lane (
       .clk(clk),
