@@ -341,6 +341,8 @@ module seg_lane
   end
 
   // Stage 4: TXOP limit in bits, as two partial products
+  // The low product drops its low four bits, which never reach the room in words. The high one is
+  // limit x N_DBPS[16:9], 17 bits.
   logic [STA_BITS-1:0] limit_station;
   logic [SN_BITS-1:0] limit_sn;
   logic [MCS_BITS-1:0] limit_mcs;
@@ -348,8 +350,8 @@ module seg_lane
   logic [1:0] limit_nss;
   logic [1:0] limit_ac;
   logic [WORD_BITS-1:0] limit_words;
-  logic [SYM_BITS+8:0] limit_product_low;
-  logic [SYM_BITS+8:0] limit_product_high;
+  logic [SYM_BITS+4:0] limit_product_low;
+  logic [SYM_BITS+7:0] limit_product_high;
   logic [NDBPS_BITS-1:0] limit_ndbps;
   logic [RECIP_BITS-1:0] limit_recip;
   logic [SHIFT_BITS-1:0] limit_shift;
@@ -363,8 +365,8 @@ module seg_lane
     limit_nss <= decode_nss;
     limit_ac <= decode_ac;
     limit_words <= decode_words;
-    limit_product_low <= (SYM_BITS + 9)'(decode_limit[0]) * (SYM_BITS + 9)'(decode_ndbps[8:0]);
-    limit_product_high <= (SYM_BITS + 9)'(decode_limit[1]) * (SYM_BITS + 9)'(decode_ndbps[NDBPS_BITS-1:9]);
+    limit_product_low <= (SYM_BITS + 5)'(((SYM_BITS + 9)'(decode_limit[0]) * (SYM_BITS + 9)'(decode_ndbps[8:0])) >> 4);
+    limit_product_high <= (SYM_BITS + 8)'(decode_limit[1]) * (SYM_BITS + 8)'(decode_ndbps[NDBPS_BITS-1:9]);
     limit_ndbps <= decode_ndbps;
     limit_recip <= decode_recip;
     limit_shift <= decode_shift;
@@ -376,7 +378,7 @@ module seg_lane
   // (P + 16) / 32 - 1, and the low partial product alone decides the carry out of the low five bits.
   logic [SYM_BITS+3:0] limit_room_low;
 
-  assign limit_room_low = (SYM_BITS + 4)'((limit_product_low + (SYM_BITS + 9)'(16)) >> 5);
+  assign limit_room_low = (SYM_BITS + 4)'((limit_product_low + (SYM_BITS + 5)'(1)) >> 1);
 
   always_ff @(posedge decide_clk) begin
     decide_source <= limit_source;

@@ -82,12 +82,13 @@ module seg_pad
   end
 
   // Add the two rows into the command's pad field
-  logic [SEG_SUBS-1:0][PRODUCT_WIDTH-1:0] pad_bits;
+  // Only whole bytes are kept, with the sign bit that the check below reads.
+  logic [SEG_SUBS-1:0][PRODUCT_WIDTH-4:0] pad_bytes;
 
   always_ff @(posedge pad_clk) begin
     for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
       if (odd_slot || last_add) begin
-        pad_bits[2 * multiplier + int'(last_add)] <= pad_saved[multiplier][0] + pad_saved[multiplier][1];
+        pad_bytes[2 * multiplier + int'(last_add)] <= (PRODUCT_WIDTH - 3)'((pad_saved[multiplier][0] + pad_saved[multiplier][1]) >> 3);
       end
     end
   end
@@ -107,7 +108,7 @@ module seg_pad
     if (checks_on && rst_n) begin
       for (int sub = 0; sub < SEG_SUBS; sub++) begin
         if (tx_valid[sub]) begin
-          assert (!pad_bits[sub][PRODUCT_WIDTH-1]) else $error("negative pad on subchannel %0d", sub);
+          assert (!pad_bytes[sub][PRODUCT_WIDTH-4]) else $error("negative pad on subchannel %0d", sub);
         end
       end
     end
@@ -139,7 +140,7 @@ module seg_pad
     for (int sub = 0; sub < SEG_SUBS; sub++) begin
       tx_cmd[sub] = {
         MPDU_COUNT_BITS'(agg_count[sub]),
-        PAD_BYTE_BITS'(pad_bits[sub] >> 3),
+        PAD_BYTE_BITS'(pad_bytes[sub]),
         end_symbols,
         agg_nss[sub],
         agg_width[sub],
