@@ -62,6 +62,8 @@ help:
 # Tests, each with its own status, so that make -j runs them side by side
 TESTS = tb/run_bench.sh tools/bench_sim.sh $(sort $(wildcard tests/unit/run_*.sh)) tools/four_state.sh tests/scan/run_bad.sh scripts/ci_design_files.sh
 TEST_DIR = $(BUILD)/tests
+# Tests that fail and are listed as misses, each with its reason
+TEST_MISSES = tests/known_misses
 TEST_RUNS = $(addprefix test-run/,$(TESTS))
 
 # Hold each test's output until it ends when tests run side by side, so that no two logs interleave
@@ -70,16 +72,25 @@ TEST_SYNC = $(if $(filter -j%,$(MAKEFLAGS)),--output-sync=target)
 test:
 	@rm -rf $(TEST_DIR)
 	@$(MAKE) --no-print-directory $(TEST_SYNC) $(TEST_RUNS)
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; missed=0; failures=""; \
 	for test in $(TESTS); do \
-	  if [ "$$(cat $(TEST_DIR)/$$test.status 2>/dev/null)" = 0 ]; then \
-	    passed=$$((passed + 1)); \
+	  listed=$$(awk -v t="$$test" '$$1 == t { print (NF > 1 ? "yes" : "bare") }' $(TEST_MISSES)); \
+	  if [ "$$listed" = bare ]; then \
+	    echo "$$test is listed in $(TEST_MISSES) without a reason"; \
+	    failed=$$((failed + 1)); failures="$$failures $$test"; \
+	  elif [ "$$(cat $(TEST_DIR)/$$test.status 2>/dev/null)" = 0 ]; then \
+	    if [ -n "$$listed" ]; then \
+	      echo "$$test is listed in $(TEST_MISSES) but passed: take it off the list"; \
+	      failed=$$((failed + 1)); failures="$$failures $$test"; \
+	    else passed=$$((passed + 1)); fi; \
+	  elif [ -n "$$listed" ]; then \
+	    echo "listed miss: $$(grep "^$$test " $(TEST_MISSES))"; missed=$$((missed + 1)); \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$test"; \
 	  fi; \
 	done; \
 	[ -z "$$failures" ] || echo "failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$missed listed misses, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Run one test and keep its status for the count, so that a failure stops no other test
