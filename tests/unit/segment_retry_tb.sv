@@ -10,6 +10,7 @@ module segment_retry_tb #(
   localparam int WATCHDOG_CYCLES = 400000;
   localparam int SEGMENT_INDEX = 2;
   localparam int NDBPS_MCS7 = 1170;
+  localparam int NDBPS_MCS11 = 1950;
   localparam int RESPONSE_TIMEOUT_US = 20;
   localparam int REQUEST_WAIT_CYCLES = 4000;
   localparam int SETTLE_CYCLES = 60;
@@ -155,6 +156,8 @@ module segment_retry_tb #(
   int releases[$];
   int drop_spacing_breaks = 0;
   int release_hold_breaks = 0;
+  int drop_report_cycles[$];
+  int pack_cycles[$];
   logic drop_last_cycle = 1'b0;
   logic release_waiting = 1'b0;
   logic [STA_BITS-1:0] waiting_station;
@@ -187,12 +190,18 @@ module segment_retry_tb #(
         first_done_tick[done_station] = ticks;
         first_done_cycle[done_station] = cycle;
       end
+      if (!done_acked) begin
+        drop_report_cycles.push_back(cycle);
+      end
       if (drop_last_cycle && !done_acked) begin
         drop_spacing_breaks++;
         $display("FAIL cycle %0d: a drop reported in the cycle after a drop", cycle);
       end
     end
     drop_last_cycle = rst_n && done_valid && !done_acked;
+    if (packed_count != '0) begin
+      pack_cycles.push_back(cycle);
+    end
 
     // A release waiting for release_ready must stay offered with the same station and number
     if (release_waiting && (!release_valid || release_station != waiting_station || release_sn != waiting_sn)) begin
@@ -263,7 +272,16 @@ module segment_retry_tb #(
     endcase
   endfunction
 
-  // Write one ring word at MCS 7, 20 MHz, one stream
+  // Rate of the descriptors written and of the aggregates expected, 20 MHz and one stream
+  int write_mcs = 7;
+  int ndbps = NDBPS_MCS7;
+
+  task automatic use_rate(input int mcs, input int bits_per_symbol);
+    write_mcs = mcs;
+    ndbps = bits_per_symbol;
+  endtask
+
+  // Write one ring word at the rate in use
   task automatic write_descriptor(input int sub, input int station, input int tid, input int sn, input int length);
     logic [DESC_BITS-1:0] word;
     word = '0;
@@ -271,7 +289,7 @@ module segment_retry_tb #(
     word[D_TID +: TID_BITS] = TID_BITS'(tid);
     word[D_SN +: SN_BITS] = SN_BITS'(sn);
     word[D_LEN +: LEN_BITS] = LEN_BITS'(length);
-    word[D_MCS +: MCS_BITS] = MCS_BITS'(7);
+    word[D_MCS +: MCS_BITS] = MCS_BITS'(write_mcs);
     while (ring_full[sub]) begin
       next_cycle();
     end
@@ -295,7 +313,7 @@ module segment_retry_tb #(
   endfunction
 
   function automatic int symbols_of(input int bits);
-    return (bits + NDBPS_MCS7 - 1) / NDBPS_MCS7;
+    return (bits + ndbps - 1) / ndbps;
   endfunction
 
   function automatic string sn_list(input int sns[$]);
@@ -410,7 +428,7 @@ module segment_retry_tb #(
         check($sformatf("%s sub %0d station", label, k), command[7:0], stations[k]);
         check($sformatf("%s sub %0d symbols", label, k), command[24:16], common_end);
         check($sformatf("%s sub %0d pad bytes", label, k), command[47:25],
-              (common_end * NDBPS_MCS7 - expected_bits[k]) / 8);
+              (common_end * ndbps - expected_bits[k]) / 8);
         check($sformatf("%s sub %0d MPDU count", label, k), command[53:48], expected_counts[k]);
       end
     end
@@ -446,10 +464,16 @@ module segment_retry_tb #(
   // Check the releases taken since the last call, in any order
   task automatic check_releases(input int station, input int sns[$], input string label);
     int expected[$];
-    int got[$];
     foreach (sns[index]) begin
       expected.push_back(mpdu_key(station, sns[index]));
     end
+    check_release_keys(expected, label);
+  endtask
+
+  task automatic check_release_keys(input int keys[$], input string label);
+    int expected[$];
+    int got[$];
+    expected = keys;
     got = releases;
     expected.sort();
     got.sort();
@@ -469,6 +493,34 @@ module segment_retry_tb #(
       next_cycle();
     end
     check({label, " cycles with a request"}, raised, 0);
+  endtask
+
+  // Check that the first pack after the first drop report since the mark came after that report
+  // A subchannel opens no aggregate while one of its drops is unreported. Both ports are registered
+  // alike, so the pack must show in a later cycle than the report. Only one subchannel may pack here.
+  task automatic check_opening_after_drop(input string label);
+    int report_cycle;
+    int opening_cycle;
+    report_cycle = -1;
+    opening_cycle = -1;
+    if (drop_report_cycles.size() > 0) begin
+      report_cycle = drop_report_cycles[0];
+    end
+    foreach (pack_cycles[index]) begin
+      if (opening_cycle < 0 && pack_cycles[index] >= report_cycle) begin
+        opening_cycle = pack_cycles[index];
+      end
+    end
+    $display("%s: drop reported in cycle %0d, next aggregate's first pack in cycle %0d (%0d later), %0d packs recorded",
+             label, report_cycle, opening_cycle, opening_cycle - report_cycle, pack_cycles.size());
+    check({label, " drop reported"}, report_cycle >= 0, 1);
+    check({label, " packs before the drop report"}, (pack_cycles.size() > 0) ? (pack_cycles[0] <= report_cycle) : 0, 0);
+    check({label, " next aggregate opened after the report"}, opening_cycle > report_cycle, 1);
+  endtask
+
+  task automatic mark_packing();
+    drop_report_cycles.delete();
+    pack_cycles.delete();
   endtask
 
   task automatic set_txop_limit(input int ac, input int symbols);
@@ -878,6 +930,148 @@ module segment_retry_tb #(
     send_retry_list(103, TID_BE, 2, 1, '0);
     wait_cycles(SETTLE_CYCLES);
     check_completions(103, 2, 0, "station 103 after the reset:");
+
+    // Drops over a lowered limit after an unpack, with the first sequence number moving between them
+    // VI station 110 packs 100 to 102 (16,000, 100 and 16,000 bytes at MCS 11, 132 symbols) behind a
+    // busy medium, and the VI limit then falls to 50 symbols. 100 and 102 alone take 66 symbols each.
+    // The unpack re-arms all three. 100 is dropped, 101 opens the next aggregate (F = 101), and 102
+    // closes it. The release of 100 is held at the port while 101 opens. 101 then fails at the VI
+    // retry limit of 0 and must be released as 101, the new F, and 102, dropped when it is decided
+    // again, as 102.
+    begin_case("unpack_drop", "drops over a lowered limit after an unpack and the next aggregate's first SN");
+    use_rate(11, NDBPS_MCS11);
+    cca_busy[2] = 1'b1;
+    release_ready = 1'b0;
+    write_descriptor(2, 110, TID_VI, 100, 16000);
+    write_descriptor(2, 110, TID_VI, 101, 100);
+    write_descriptor(2, 110, TID_VI, 102, 16000);
+    wait_cycles(SETTLE_CYCLES);
+    mark_packing();
+    set_txop_limit(AC_VI, 50);
+    wait_cycles(SETTLE_CYCLES);
+    check_opening_after_drop("100 dropped, 101 opening");
+    check_completions(110, 0, 1, "after the unpack:");
+    check("release offered while 101 opens", release_valid, 1);
+    check("SN offered while 101 opens", release_sn, 100);
+    release_ready = 1'b1;
+    wait_cycles(10);
+    check_releases(110, '{100}, "after the unpack:");
+    cca_busy[2] = 1'b0;
+    send_expecting(2, 110, TID_VI, '{101}, "101 alone under 50 symbols");
+    send_retry_list(110, TID_VI, 101, 2, '0);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(110, 0, 3, "101 at the retry limit and 102 alone over the limit:");
+    check_releases(110, '{101, 102}, "101 at the retry limit and 102 alone over the limit:");
+    check_no_request(4'b0100, 400, "subchannel 2 after the drops");
+    set_txop_limit(AC_VI, 0);
+    use_rate(7, NDBPS_MCS7);
+
+    // A drop at the retry limit, then the next aggregate opening as soon as it is reported
+    // VI station 111 sends 300 to 302, and 303 and 304 wait in the ring. The list acknowledges 300
+    // and 302, so 301 is dropped at offset 1 and released as 301. Its release is held at the port
+    // while 303 opens the next aggregate. The next list acknowledges only 304, so 303 is dropped and
+    // released as 303, the next aggregate's first SN.
+    begin_case("drop_then_open", "a drop at the retry limit followed at once by the next aggregate");
+    write_descriptor(3, 111, TID_VI, 300, 36);
+    write_descriptor(3, 111, TID_VI, 301, 56);
+    write_descriptor(3, 111, TID_VI, 302, 76);
+    send_expecting(3, 111, TID_VI, '{300, 301, 302}, "station 111 first aggregate");
+    write_descriptor(3, 111, TID_VI, 303, 96);
+    write_descriptor(3, 111, TID_VI, 304, 116);
+    wait_cycles(SETTLE_CYCLES);
+    release_ready = 1'b0;
+    mark_packing();
+    send_retry_list(111, TID_VI, 300, 3, acked_bits(300, '{300, 302}));
+    wait_cycles(SETTLE_CYCLES);
+    check_opening_after_drop("301 dropped, 303 opening");
+    check_completions(111, 2, 1, "301 at the retry limit:");
+    check("release offered while 303 opens", release_valid, 1);
+    check("SN offered while 303 opens", release_sn, 301);
+    release_ready = 1'b1;
+    wait_cycles(10);
+    check_releases(111, '{301}, "301 at the retry limit:");
+    send_expecting(3, 111, TID_VI, '{303, 304}, "next aggregate from 303");
+    send_retry_list(111, TID_VI, 303, 3, acked_bits(303, '{304}));
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(111, 3, 2, "303 at the retry limit:");
+    check_releases(111, '{303}, "303 at the retry limit:");
+    check_no_request(4'b1000, 400, "subchannel 3 after the drops");
+
+    // A drop on one subchannel and an opening on another, decided in the same cycle
+    // Holds keep both subchannels closed while their descriptors arrive and fall together, so
+    // subchannels 0 and 1 are read in the same turn and decided together. Under a VI limit of 20
+    // symbols station 114's 600 (16,000 bytes, 110 symbols) is dropped, while station 115's 700
+    // opens subchannel 1. 601 opens subchannel 0 once the drop is reported. Both aggregates go in
+    // one group, and lists that acknowledge nothing on 0 and only 701 on 1 drop 601 and 700 at the
+    // retry limit, which shows each aggregate's first SN.
+    begin_case("drop_open_same_cycle", "a drop and an opening on two subchannels in one cycle");
+    set_txop_limit(AC_VI, 20);
+    cca_busy[1:0] = 2'b11;
+    hold_station[0] = STA_BITS'(114);
+    hold_station[1] = STA_BITS'(115);
+    hold_active[1:0] = 2'b11;
+    write_descriptor(0, 114, TID_VI, 600, 16000);
+    write_descriptor(0, 114, TID_VI, 601, 36);
+    write_descriptor(1, 115, TID_VI, 700, 56);
+    write_descriptor(1, 115, TID_VI, 701, 76);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(114, 0, 0, "under the holds:");
+    hold_active[1:0] = 2'b00;
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(114, 0, 1, "after the holds:");
+    check_releases(114, '{600}, "after the holds:");
+    cca_busy[1:0] = 2'b00;
+    begin
+      int stations[SEG_SUBS] = '{114, 115, 0, 0};
+      int tids[SEG_SUBS] = '{TID_VI, TID_VI, TID_VI, TID_VI};
+      int bits[SEG_SUBS];
+      int counts[SEG_SUBS] = '{1, 2, 0, 0};
+      bits[0] = aggregate_bits(114, '{601});
+      bits[1] = aggregate_bits(115, '{700, 701});
+      send_group(4'b0011, stations, tids, bits, counts, "601 and 700 to 701 in one group");
+    end
+    send_retry_list(114, TID_VI, 601, 0, '0);
+    send_retry_list(115, TID_VI, 700, 1, acked_bits(700, '{701}));
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(114, 0, 2, "lists of the group:");
+    check_completions(115, 1, 1, "lists of the group:");
+    check_release_keys('{mpdu_key(114, 601), mpdu_key(115, 700)}, "lists of the group:");
+    check_no_request(4'b0011, 400, "subchannels 0 and 1 after the drops");
+    set_txop_limit(AC_VI, 0);
+
+    // An unpack under a retry limit of 2 counts no retry
+    // BE station 116 sends 400, which fails once, and is packed again with 401 behind a busy medium
+    // (3 symbols). The BE limit then falls to 2 symbols, which each fits alone, so the aggregate is
+    // unpacked and 400 goes alone. A limit of 2 allows two retries, so 400 must be re-armed after
+    // its second failure and dropped only after its third. Had the unpack counted a retry, it would
+    // be dropped a transmission early.
+    begin_case("unpack_retry_count", "an unpack under a retry limit of 2 counts no retry");
+    write_descriptor(1, 116, TID_BE, 400, 196);
+    send_expecting(1, 116, TID_BE, '{400}, "400 sent the first time");
+    write_descriptor(1, 116, TID_BE, 401, 196);
+    cca_busy[1] = 1'b1;
+    send_retry_list(116, TID_BE, 400, 1, '0);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(116, 0, 0, "first failure of 400:");
+    check("request under the busy medium", txop_request[1], 0);
+    set_txop_limit(AC_BE, 2);
+    wait_cycles(SETTLE_CYCLES);
+    cca_busy[1] = 1'b0;
+    send_expecting(1, 116, TID_BE, '{400}, "400 sent the second time, unpacked");
+    send_retry_list(116, TID_BE, 400, 1, '0);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(116, 0, 0, "second failure of 400:");
+    check_no_releases("second failure of 400:");
+    send_expecting(1, 116, TID_BE, '{400}, "400 sent the third time");
+    send_retry_list(116, TID_BE, 400, 1, '0);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(116, 0, 1, "third failure of 400:");
+    check_releases(116, '{400}, "third failure of 400:");
+    send_expecting(1, 116, TID_BE, '{401}, "401 after the drop");
+    send_retry_list(116, TID_BE, 402, 1, '0);
+    wait_cycles(SETTLE_CYCLES);
+    check_completions(116, 1, 1, "401 acknowledged:");
+    set_txop_limit(AC_BE, 0);
 
     // Nothing left to send, and the port rules held throughout
     begin_case("port_rules", "nothing left to send, completion spacing and held releases");
