@@ -1,0 +1,349 @@
+// Segment unit assertion check
+module segment_assert_tb;
+
+  import dso_pkg::*;
+  import seg_pkg::*;
+
+  localparam int AC_BK = 0;
+  localparam int AC_BE = 1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #0.625 clk = ~clk;
+
+  logic [AC_COUNT-1:0][RETRY_BITS-1:0] retry_limit = '0;
+  logic [SEG_SUBS-1:0] list_write = '0;
+  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_write_index = '0;
+  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] list_write_slot = '0;
+  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] list_write_offset = '0;
+  logic [SEG_SUBS-1:0][RETRY_BITS-1:0] list_write_retry = '0;
+  logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] list_write_state = '0;
+  logic [SEG_SUBS-1:0] list_free = '0;
+  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] list_free_index = '0;
+  logic [SEG_SUBS-1:0][SN_BITS-1:0] agg_first_sn = '0;
+  logic [SEG_SUBS-1:0] unpack = '0;
+  logic [SEG_SUBS-1:0] in_flight = '0;
+  logic [SEG_SUBS-1:0][STA_BITS-1:0] flight_station = '0;
+  logic [SEG_SUBS-1:0][1:0] flight_ac = '0;
+  logic [SEG_SUBS-1:0] timeout = '0;
+  logic retry_valid = 1'b0;
+  logic retry_first = 1'b0;
+  logic [63:0] retry_data = '0;
+
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0] rearm_mask;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0][SLOT_BITS-1:0] list_slot;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0][RETRY_BITS-1:0] list_retry;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0] list_retried;
+  logic [SEG_SUBS-1:0] report_pending;
+  logic [SEG_SUBS-1:0][AGG_MAX-1:0] listed_mask;
+  logic [SEG_SUBS-1:0] oldest_valid;
+  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] oldest_slot;
+  logic [SEG_SUBS-1:0] list_accept;
+  logic [SEG_SUBS-1:0] resolved;
+  logic [SEG_SUBS-1:0] resolved_success;
+  logic release_valid;
+  logic [STA_BITS-1:0] release_station;
+  logic [SN_BITS-1:0] release_sn;
+  logic done_valid;
+  logic [STA_BITS-1:0] done_station;
+  logic done_acked;
+  // verilator lint_on UNUSEDSIGNAL
+
+  seg_retry dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .retry_limit(retry_limit),
+    .list_write(list_write),
+    .list_write_index(list_write_index),
+    .list_write_slot(list_write_slot),
+    .list_write_offset(list_write_offset),
+    .list_write_retry(list_write_retry),
+    .list_write_state(list_write_state),
+    .list_free(list_free),
+    .list_free_index(list_free_index),
+    .agg_first_sn(agg_first_sn),
+    .unpack(unpack),
+    .rearm_mask(rearm_mask),
+    .list_slot(list_slot),
+    .list_retry(list_retry),
+    .list_retried(list_retried),
+    .report_pending(report_pending),
+    .listed_mask(listed_mask),
+    .oldest_valid(oldest_valid),
+    .oldest_slot(oldest_slot),
+    .in_flight(in_flight),
+    .flight_station(flight_station),
+    .flight_ac(flight_ac),
+    .timeout(timeout),
+    .list_accept(list_accept),
+    .resolved(resolved),
+    .resolved_success(resolved_success),
+    .retry_valid(retry_valid),
+    .retry_first(retry_first),
+    .retry_data(retry_data),
+    .release_valid(release_valid),
+    .release_ready(1'b1),
+    .release_station(release_station),
+    .release_sn(release_sn),
+    .done_valid(done_valid),
+    .done_station(done_station),
+    .done_acked(done_acked)
+  );
+
+  // Ring of one subchannel
+  logic ring_write = 1'b0;
+  logic ring_retire = 1'b0;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [DESC_BITS-1:0] ring_read_data;
+  logic [SLOT_BITS:0] ring_head;
+  logic [SLOT_BITS:0] ring_tail;
+  // verilator lint_on UNUSEDSIGNAL
+  logic ring_full;
+
+  seg_ring u_ring (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .write_valid(ring_write),
+    .write_data(64'h1234),
+    .read_valid(1'b0),
+    .read_slot('0),
+    .read_data(ring_read_data),
+    .retire(ring_retire),
+    .head(ring_head),
+    .tail(ring_tail),
+    .full(ring_full)
+  );
+
+  // Padding unit, with a 1,000-bit aggregate at 117 bits a symbol on every subchannel
+  logic [SEG_SUBS-1:0] pad_start = '0;
+  logic [SYM_BITS-1:0] pad_end = '0;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SEG_SUBS-1:0] pad_tx_valid;
+  logic [SEG_SUBS-1:0][TX_CMD_BITS-1:0] pad_tx_cmd;
+  // verilator lint_on UNUSEDSIGNAL
+
+  seg_pad u_pad (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .start(pad_start),
+    .end_symbols(pad_end),
+    .agg_count({SEG_SUBS{COUNT_BITS'(1)}}),
+    .agg_total({SEG_SUBS{USED_BITS'(1000)}}),
+    .agg_station('0),
+    .agg_mcs('0),
+    .agg_width('0),
+    .agg_nss('0),
+    .agg_ndbps({SEG_SUBS{NDBPS_BITS'(117)}}),
+    .tx_valid(pad_tx_valid),
+    .tx_cmd(pad_tx_cmd)
+  );
+
+  // Drive inputs away from the sampling edge
+  task automatic next_cycle();
+    @(posedge clk);
+    #0.2;
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) next_cycle();
+  endtask
+
+  // Write one list entry as the packer does, for one cycle
+  task automatic write_entry(input int sub, input int index, input logic [ENTRY_BITS-1:0] state, input int offset,
+                             input int retry);
+    list_write[sub] = 1'b1;
+    list_write_index[sub] = INDEX_BITS'(index);
+    list_write_slot[sub] = SLOT_BITS'(10 + index);
+    list_write_offset[sub] = OFFSET_BITS'(offset);
+    list_write_retry[sub] = RETRY_BITS'(retry);
+    list_write_state[sub] = state;
+    next_cycle();
+    list_write[sub] = 1'b0;
+  endtask
+
+  task automatic start_pad(input int end_symbols);
+    pad_start = 4'b0001;
+    pad_end = SYM_BITS'(end_symbols);
+    next_cycle();
+    pad_start = '0;
+  endtask
+
+  task automatic pulse_timeout(input int sub);
+    timeout[sub] = 1'b1;
+    next_cycle();
+    timeout[sub] = 1'b0;
+  endtask
+
+  string check_name;
+  bit clean;
+
+  initial begin
+    if (!$value$plusargs("check=%s", check_name)) begin
+      $fatal(1, "no +check=NAME given");
+    end
+    clean = $test$plusargs("clean");
+    if (clean) begin
+      $display("Unit check %s with the legal input", check_name);
+    end else begin
+      $display("Unit check %s with the bad input", check_name);
+    end
+    retry_limit[AC_BK] = 4'd15;
+    retry_limit[AC_BE] = 4'd3;
+    wait_cycles(3);
+    rst_n = 1'b1;
+    wait_cycles(2);
+
+    case (check_name)
+      // Open an aggregate at index 0 of list 2 while index 1 is still sent
+      "first_sn": begin
+        if (clean) begin
+          write_entry(2, 0, ENTRY_FLIGHT, 0, 0);
+          write_entry(2, 1, ENTRY_FLIGHT, 1, 0);
+        end else begin
+          write_entry(2, 1, ENTRY_FLIGHT, 1, 0);
+          write_entry(2, 0, ENTRY_FLIGHT, 0, 0);
+        end
+      end
+
+      // Write a sent entry over a sent entry
+      "overwrite": begin
+        write_entry(0, 0, ENTRY_FLIGHT, 0, 0);
+        write_entry(0, clean ? 1 : 0, ENTRY_FLIGHT, clean ? 1 : 0, 0);
+      end
+
+      // Open an aggregate at a nonzero offset
+      "nonzero_offset": begin
+        write_entry(3, 0, ENTRY_FLIGHT, clean ? 0 : 5, 0);
+      end
+
+      // Send an entry of list 1 at retry count 15 under a BK limit of 15 and let it time out
+      // The bad input here is the limit compare, which the runner edits in its copy of the unit.
+      "retry_overflow": begin
+        flight_station[1] = STA_BITS'(9);
+        flight_ac[1] = 2'(AC_BK);
+        write_entry(1, 0, ENTRY_FLIGHT, 0, 15);
+        in_flight[1] = 1'b1;
+        pulse_timeout(1);
+        in_flight[1] = 1'b0;
+        wait_cycles(4);
+      end
+
+      // Unpack list 0 in the cycle of a write to it
+      "unpack_change": begin
+        write_entry(0, 0, ENTRY_FLIGHT, 0, 0);
+        if (clean) begin
+          next_cycle();
+        end
+        unpack[0] = 1'b1;
+        if (!clean) begin
+          write_entry(0, 1, ENTRY_FLIGHT, 1, 0);
+        end else begin
+          next_cycle();
+        end
+        unpack[0] = 1'b0;
+      end
+
+      // Write list 2 in the cycle in which a timeout resolves it
+      "resolve_write": begin
+        flight_station[2] = STA_BITS'(5);
+        flight_ac[2] = 2'(AC_BE);
+        write_entry(2, 0, ENTRY_FLIGHT, 0, 0);
+        in_flight[2] = 1'b1;
+        pulse_timeout(2);
+        in_flight[2] = 1'b0;
+        if (clean) begin
+          wait_cycles(2);
+        end
+        write_entry(2, 1, ENTRY_FLIGHT, 1, 0);
+      end
+
+      // Resolve list 3 for station 21 while three acknowledgements of station 20 wait to be reported
+      "two_stations": begin
+        agg_first_sn[3] = SN_BITS'(100);
+        flight_station[3] = STA_BITS'(20);
+        flight_ac[3] = 2'(AC_BE);
+        for (int index = 0; index < 3; index++) begin
+          write_entry(3, index, ENTRY_FLIGHT, index, 0);
+        end
+        in_flight[3] = 1'b1;
+        retry_valid = 1'b1;
+        retry_first = 1'b1;
+        retry_data = '0;
+        retry_data[7:0] = 8'd20;
+        retry_data[19:8] = 12'd100;
+        retry_data[21:20] = 2'd3;
+        next_cycle();
+        retry_first = 1'b0;
+        for (int beat = 0; beat < 4; beat++) begin
+          retry_data = (beat == 0) ? 64'h7 : '0;
+          next_cycle();
+        end
+        retry_valid = 1'b0;
+        retry_data = '0;
+        if (clean) begin
+          wait_cycles(8);
+        end
+        pulse_timeout(3);
+        flight_station[3] = STA_BITS'(21);
+      end
+
+      // Write the ring past ring_full up to a write into the full ring
+      "ring_full": begin
+        for (int count = 0; count < WINDOW + 1; count++) begin
+          if (clean && ring_full) begin
+            break;
+          end
+          ring_write = 1'b1;
+          next_cycle();
+        end
+        ring_write = 1'b0;
+      end
+
+      // Retire from an empty ring
+      "ring_empty": begin
+        if (clean) begin
+          ring_write = 1'b1;
+          next_cycle();
+          ring_write = 1'b0;
+        end
+        ring_retire = 1'b1;
+        next_cycle();
+        ring_retire = 1'b0;
+      end
+
+      // Pad a 1,000-bit aggregate to a common end of one symbol (117 bits)
+      "negative_pad": begin
+        start_pad(clean ? 9 : 1);
+      end
+
+      // Start a second group in the slot after the first
+      "pad_overlap": begin
+        start_pad(9);
+        if (clean) begin
+          wait_cycles(2);
+        end
+        start_pad(9);
+      end
+
+      // Change the common end while the group pads
+      "end_changed": begin
+        start_pad(9);
+        if (!clean) begin
+          pad_end = SYM_BITS'(10);
+        end
+      end
+
+      default: $fatal(1, "unknown check %s", check_name);
+    endcase
+
+    wait_cycles(10);
+    $display("UNIT CHECK DONE");
+    $finish;
+  end
+
+endmodule
