@@ -454,8 +454,11 @@ the segment unit testbench there at two, three and four lanes.
        word, from F as that decision leaves it. An opening decision loads F from its MPDU, and the
        256 rule is applied before the drop rule, so the offset fits in 8 bits.
      - Fixed in the plan
-     - Segment retry test (tests/unit), a case of MPDUs dropped alone over a lowered limit after an
-       unpack, with the releases' sequence numbers checked.
+     - Segment retry test (tests/unit), case unpack_drop: this case with the releases' sequence
+       numbers checked, the release of 100 held at the port while 101 opens, and 101 failed at the
+       retry limit so that its release shows F. It passes on the RTL of commit 9d3bc1d at two, three
+       and four lanes. Cases drop_then_open and drop_open_same_cycle cover a drop at the retry limit
+       and a drop on another subchannel in the cycle of an opening.
    * - A2
      - The oldest listed slot taken from list index 0 is wrong when sequence order differs from
        ring order. Slots 10, 11 and 12 hold SN 500, 520 and 510. After a list that acknowledges 500
@@ -510,7 +513,9 @@ the segment unit testbench there at two, three and four lanes.
      - Minor
      - An unpack re-arms without setting the flag, since it counts no retry. The row is corrected.
      - Fixed in the plan
-     - Segment retry test, a case of an unpack under a retry limit, and test=retry.
+     - Segment retry test, case unpack_retry_count: an MPDU that failed once is unpacked under a
+       retry limit of 2 and must be sent three times in all. It passes on the RTL of commit 9d3bc1d
+       at two, three and four lanes. Also test=retry.
    * - A8
      - Retiring later changes desc_ready, the MOVE busy and waiting bits and marker_drained, which
        the documents did not name. A ring at 252 entries with slot 0 acknowledged and slot 1
