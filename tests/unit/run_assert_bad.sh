@@ -38,7 +38,8 @@ fi
 
 # Build the unit testbench on the edited and on the real RTL
 unit_files="rtl/dso_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_256x64.sv rtl/segment/seg_pkg.sv
-  rtl/segment/seg_retry.sv rtl/segment/seg_ring.sv rtl/segment/seg_pad.sv"
+  rtl/segment/seg_retry.sv rtl/segment/seg_ring.sv rtl/segment/seg_pad.sv rtl/segment/seg_rate_table.sv
+  rtl/segment/seg_lane.sv rtl/segment/seg_txop.sv"
 
 build_units() {
   rtl_root=$1
@@ -111,7 +112,12 @@ ring_full|ring written while full
 ring_empty|ring retired while empty
 negative_pad|negative pad on subchannel 0
 pad_overlap|pad started during the slots of another group
-end_changed|common end changed while padding"
+end_changed|common end changed while padding
+turning_hold|turning lane asked to hold
+turning_hold|turning lane held
+skid_overflow|lane skid overflow
+unsettled_grant|subchannel 0 granted before its total settled
+ac_changed|subchannel 0 resolved with another access category"
 
 bad_flag=""
 if [ "$clean" = 1 ]; then

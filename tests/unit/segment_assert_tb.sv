@@ -6,6 +6,7 @@ module segment_assert_tb;
 
   localparam int AC_BK = 0;
   localparam int AC_BE = 1;
+  localparam int AC_VI = 2;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -143,6 +144,120 @@ module segment_assert_tb;
     .tx_cmd(pad_tx_cmd)
   );
 
+  // A turning lane of two and a fixed lane of four, each issuing for subchannel 0
+  logic [1:0] lane_issue = '0;
+  logic [1:0] lane_hold = '0;
+  logic [1:0] lane_room;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    // verilator lint_off UNUSEDSIGNAL
+    logic decide_valid;
+    logic [1:0] decide_sub;
+    logic decide_rearm;
+    logic [INDEX_BITS-1:0] decide_index;
+    logic [SLOT_BITS-1:0] decide_slot;
+    logic [RETRY_BITS-1:0] decide_retry;
+    logic [STA_BITS-1:0] decide_station;
+    logic [SN_BITS-1:0] decide_sn;
+    logic [MCS_BITS-1:0] decide_mcs;
+    logic [1:0] decide_width;
+    logic [1:0] decide_nss;
+    logic [1:0] decide_ac;
+    logic [WORD_BITS-1:0] decide_words;
+    logic signed [SLACK_BITS-1:0] decide_slack;
+    logic [NDBPS_BITS-1:0] decide_ndbps;
+    logic [RECIP_BITS-1:0] decide_recip;
+    logic [SHIFT_BITS-1:0] decide_shift;
+    // verilator lint_on UNUSEDSIGNAL
+
+    seg_lane #(
+      .ROTATE(lane == 0),
+      .LANES((lane == 0) ? 2 : 4),
+      .HOME_SUB(0)
+    ) u_lane (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(1'b0),
+      .issue_valid(lane_issue[lane]),
+      .issue_sub(2'd0),
+      .issue_rearm(1'b0),
+      .issue_index('0),
+      .issue_slot('0),
+      .issue_retry('0),
+      .issue_room(lane_room[lane]),
+      .flush('0),
+      .hold(lane_hold[lane]),
+      .ring_data('0),
+      .limit_symbols('0),
+      .decide_valid(decide_valid),
+      .decide_sub(decide_sub),
+      .decide_rearm(decide_rearm),
+      .decide_index(decide_index),
+      .decide_slot(decide_slot),
+      .decide_retry(decide_retry),
+      .decide_station(decide_station),
+      .decide_sn(decide_sn),
+      .decide_mcs(decide_mcs),
+      .decide_width(decide_width),
+      .decide_nss(decide_nss),
+      .decide_ac(decide_ac),
+      .decide_words(decide_words),
+      .decide_slack(decide_slack),
+      .decide_ndbps(decide_ndbps),
+      .decide_recip(decide_recip),
+      .decide_shift(decide_shift)
+    );
+  end
+
+  // Exchange control of the four subchannels, with a one-symbol aggregate waiting on subchannel 0
+  logic txop_grant = 1'b0;
+  logic txop_end = 1'b0;
+  logic [SEG_SUBS-1:0] txop_settled = 4'b0001;
+  logic [SEG_SUBS-1:0][1:0] txop_agg_ac = '0;
+  logic [SEG_SUBS-1:0] txop_command_sent = '0;
+  logic [SEG_SUBS-1:0] txop_list_accept = '0;
+  logic [SEG_SUBS-1:0] txop_resolved = '0;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SEG_SUBS-1:0] txop_pack_enable;
+  logic [SEG_SUBS-1:0] txop_busy;
+  logic [SEG_SUBS-1:0] txop_in_flight;
+  logic [SEG_SUBS-1:0] txop_pad_start;
+  logic [SEG_SUBS-1:0] txop_timeout;
+  logic [SEG_SUBS-1:0][1:0] txop_exchange_ac;
+  logic txop_total_valid;
+  logic [SEG_SUBS-1:0][SYM_BITS-1:0] txop_total_symbols;
+  // verilator lint_on UNUSEDSIGNAL
+
+  seg_txop u_txop (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tick(1'b0),
+    .response_timeout(8'd20),
+    .grant_valid(txop_grant),
+    .grant_own(4'b0001),
+    .grant_lent('0),
+    .end_valid(txop_end),
+    .end_symbols(SYM_BITS'(1)),
+    .end_member(4'b0001),
+    .recent_request(4'b0001),
+    .agg_nonempty(4'b0001),
+    .agg_settled(txop_settled),
+    .agg_width('0),
+    .agg_ac(txop_agg_ac),
+    .agg_symbols({SEG_SUBS{QUOTIENT_BITS'(1)}}),
+    .command_sent(txop_command_sent),
+    .list_accept(txop_list_accept),
+    .resolved(txop_resolved),
+    .pack_enable(txop_pack_enable),
+    .busy(txop_busy),
+    .in_flight(txop_in_flight),
+    .pad_start(txop_pad_start),
+    .timeout(txop_timeout),
+    .exchange_ac(txop_exchange_ac),
+    .total_valid(txop_total_valid),
+    .total_symbols(txop_total_symbols)
+  );
+
   // Drive inputs away from the sampling edge
   task automatic next_cycle();
     @(posedge clk);
@@ -177,6 +292,13 @@ module segment_assert_tb;
     timeout[sub] = 1'b1;
     next_cycle();
     timeout[sub] = 1'b0;
+  endtask
+
+  // Stop on a stimulus that did not reach the state it was written for
+  task automatic check_state(input string what, input bit reached);
+    if (!reached) begin
+      $fatal(1, "stimulus did not reach its state: %s", what);
+    end
   endtask
 
   string check_name;
@@ -336,6 +458,62 @@ module segment_assert_tb;
         if (!clean) begin
           pad_end = SYM_BITS'(10);
         end
+      end
+
+      // Hold the turning lane while it reads every cycle
+      "turning_hold": begin
+        lane_hold[0] = !clean;
+        lane_issue[0] = 1'b1;
+        wait_cycles(12);
+        lane_issue[0] = 1'b0;
+        lane_hold[0] = 1'b0;
+      end
+
+      // Read into the held fixed lane every cycle, past its issue_room
+      "skid_overflow": begin
+        lane_hold[1] = 1'b1;
+        for (int count = 0; count < 12; count++) begin
+          lane_issue[1] = !clean || lane_room[1];
+          next_cycle();
+        end
+        lane_issue[1] = 1'b0;
+        lane_hold[1] = 1'b0;
+      end
+
+      // Grant subchannel 0 while its total settles
+      "unsettled_grant": begin
+        txop_settled[0] = clean;
+        txop_grant = 1'b1;
+        next_cycle();
+        txop_grant = 1'b0;
+        txop_settled[0] = 1'b1;
+      end
+
+      // Take a BE aggregate through its exchange and resolve it as VI
+      "ac_changed": begin
+        txop_agg_ac[0] = 2'(AC_BE);
+        txop_grant = 1'b1;
+        next_cycle();
+        txop_grant = 1'b0;
+        wait_cycles(2);
+        txop_end = 1'b1;
+        next_cycle();
+        txop_end = 1'b0;
+        wait_cycles(2);
+        txop_command_sent[0] = 1'b1;
+        next_cycle();
+        txop_command_sent[0] = 1'b0;
+        check_state("exchange sent", txop_in_flight[0] == 1'b1);
+        txop_list_accept[0] = 1'b1;
+        next_cycle();
+        txop_list_accept[0] = 1'b0;
+        if (!clean) begin
+          txop_agg_ac[0] = 2'(AC_VI);
+        end
+        txop_resolved[0] = 1'b1;
+        next_cycle();
+        txop_resolved[0] = 1'b0;
+        check_state("exchange resolved", txop_busy[0] == 1'b0);
       end
 
       default: $fatal(1, "unknown check %s", check_name);
