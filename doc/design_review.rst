@@ -453,7 +453,7 @@ the segment unit testbench there at two, three and four lanes.
      - A drop at a decision is listed with the offset of its own sequence number, from its ring
        word, from F as that decision leaves it. An opening decision loads F from its MPDU, and the
        256 rule is applied before the drop rule, so the offset fits in 8 bits.
-     - Fixed in the plan
+     - Fixed
      - Segment retry test (tests/unit), case unpack_drop: this case with the releases' sequence
        numbers checked, the release of 100 held at the port while 101 opens, and 101 failed at the
        retry limit so that its release shows F. It passes on the RTL of commit 9d3bc1d at two, three
@@ -512,7 +512,7 @@ the segment unit testbench there at two, three and four lanes.
        The row also said that the command carries a retry count, which it does not.
      - Minor
      - An unpack re-arms without setting the flag, since it counts no retry. The row is corrected.
-     - Fixed in the plan
+     - Fixed
      - Segment retry test, case unpack_retry_count: an MPDU that failed once is unpacked under a
        retry limit of 2 and must be sent three times in all. It passes on the RTL of commit 9d3bc1d
        at two, three and four lanes. Also test=retry.
