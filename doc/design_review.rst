@@ -673,8 +673,13 @@ of 30 mutants over all modules and 19 of 20 control mutants, and the survivors a
        the lanes, a closed subchannel issues no read, and a subchannel is read and decided in cycles
        of opposite parity, so no read enters in the cycle of the close.
      - Packer flush proof (tests/unit/run_packer_flush.sh). A checker bound into seg_packer asserts
-       that no lane decides for a closed aggregate, and property-directed reachability proves it for
-       every input sequence after a reset at two lanes, with the lanes' clock gates taken as the
-       latch and AND gate of the testbench's ICG model. At four lanes, where a lane holds an
-       undecided descriptor, the same check finds a counterexample of 14 cycles.
+       that no lane decides for a closed aggregate, and k-induction over 32 steps of the formal
+       clock (16 cycles) proves it for every input sequence after a reset at two lanes, with the
+       lanes' clock gates taken as the latch and AND gate of the testbench's ICG model. Induction
+       closes from 12 steps on (the issue and the five lane stages). Two lemmas proved with
+       it keep agg_count at AGG_MAX or below and agg_closed set at AGG_MAX, without which the
+       packer's own check of an empty aggregate is not inductive. With the closed term taken out of
+       can_issue, the same proof finds a counterexample of 15 cycles, and at four lanes, where a
+       lane holds an undecided descriptor, the check finds one of 14 cycles. The script takes under
+       a minute.
      - Survives. Redundant at two lanes, proved.
