@@ -576,8 +576,13 @@ segment     seg_retry with and without such stray beats:      A filter that also
             no output.
 ==========  ================================================  ==================================
 
-The first two parts are proved by property-directed reachability from the first reset, and the third
-by signal correspondence and induction on a miter from a start of zeros. The clock gates take the
+The first two parts are proved by property-directed reachability from the first reset. The third
+compares two copies of seg_retry started from a start of zeros, and every register of both copies is
+made a port, so that the compared signals are the outputs and all registers. Equal registers are
+inductive where equal outputs alone are not. SAT on the miter proves the first step, and every later
+step is proved signal by signal over two steps of each signal's cone, cut at the other compared
+signals. A fault that shows at the outputs only after some cycles leaves compared signals unproved,
+and the script then reports the part undecided, never passed. The clock gates take the
 testbench's model of the kit's gate (a latch and an AND), and the clocks are free signals. The merge
 proof gives the retry output and the router one reset. In the top the router enters reset a cycle
 before the merge partition and holds segment_valid low from then on, and it leaves reset a cycle

@@ -57,7 +57,11 @@ prove() {
   report "$name" "$expected" "${verdict:-ERROR}"
 }
 
-# Prove two retry units the same from a start of zeros, by signal correspondence and induction
+# Prove two retry units the same from a start of zeros
+# Every register of both units becomes a compared port, so the claim holds all registers equal,
+# which is inductive where the outputs alone are not. The first step from the start is proved on the
+# miter, and every later step by the equivalence cells, each proved over two steps of its cone with
+# the other compared signals as cut points. A model found on the miter is a counterexample.
 equivalent() {
   local name=$1 expected=$2 wrapper=$3 unit=$4 verdict
   mkdir -p "$name"
@@ -77,24 +81,30 @@ cd stray_gold
 connect -set collecting u_retry.collecting
 cd
 opt_clean
-miter -equiv -flatten stray_gold stray_gate miter
-hierarchy -top miter
+expose -dff stray_gold stray_gate
 clk2fflogic
 setundef -zero -init
+opt_clean -purge
+rename -hide w:* x:* %d
 opt -fast
-techmap
-opt -fast
-aigmap
-opt_clean
-write_aiger -zinit $work/$name/miter.aig
+design -save copies
+miter -equiv -flatten stray_gold stray_gate miter
+hierarchy -top miter
+sat -seq 1 -set-init-zero -prove trigger 0 miter
+design -load copies
+equiv_make stray_gold stray_gate equiv
+hierarchy -top equiv
+equiv_simple -seq 2
+equiv_induct -seq 2
+equiv_status
 YOSYS
-  if ! yosys -ql "$name/yosys.log" "$name/miter.ys" > /dev/null 2>&1; then
+  if ! timeout 600 yosys -ql "$name/yosys.log" "$name/miter.ys" > /dev/null 2>&1; then
     report "$name" "$expected" ERROR
     return
   fi
-  yosys-abc -c "read_aiger $name/miter.aig; strash; scleanup; &get; &scl; &scorr; &put; dprove" > "$name/abc.log" 2>&1
-  if grep -q "Networks are equivalent" "$name/abc.log"; then verdict=PASS
-  elif grep -q "Networks are not equivalent" "$name/abc.log"; then verdict=FAIL
+  if grep -q "SAT proof finished - model found: FAIL" "$name/yosys.log"; then verdict=FAIL
+  elif grep -q "SAT proof finished - no model found: SUCCESS" "$name/yosys.log" &&
+       grep -q "Equivalence successfully proven" "$name/yosys.log"; then verdict=PASS
   else verdict=UNDECIDED; fi
   report "$name" "$expected" "$verdict"
 }
