@@ -43,8 +43,22 @@ module seg_divider
   localparam int ROWS = RECIP_BITS;
   localparam int HIGH_BITS = PRODUCT_BITS - FRACTION_BITS;
 
+  // Mark the bits of the carry-save pair that some total and reciprocal can set
+  function automatic logic [1:0][CARRY_SAVE_BITS-1:0] saved_reach();
+    logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] masks;
+    masks = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      masks[row] = CARRY_SAVE_BITS'({USED_BITS{1'b1}}) << row;
+    end
+    return carry_save(masks, 1'b1);
+  endfunction
+
+  localparam logic [1:0][CARRY_SAVE_BITS-1:0] SAVED_REACH = saved_reach();
+
   // Stage 1: product in carry-save form
+  // Only the bits that can be set are registered.
   logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] product_rows;
+  logic [1:0][CARRY_SAVE_BITS-1:0] product_saved;
   logic [1:0][PRODUCT_BITS-1:0] saved;
 
   always_comb begin
@@ -52,13 +66,27 @@ module seg_divider
     for (int row = 0; row < ROWS; row++) begin
       product_rows[row] = reciprocal[row] ? (CARRY_SAVE_BITS'(used_bits) << row) : '0;
     end
+    product_saved = carry_save(product_rows, 1'b0);
   end
 
-  always_ff @(posedge clk) begin
-    saved <= carry_save(product_rows);
+  for (genvar row = 0; row < 2; row++) begin : g_saved
+    for (genvar position = 0; position < PRODUCT_BITS; position++) begin : g_bit
+      if (SAVED_REACH[row][position]) begin : g_register
+        logic saved_bit;
+
+        always_ff @(posedge clk) begin
+          saved_bit <= product_saved[row][position];
+        end
+
+        assign saved[row][position] = saved_bit;
+      end else begin : g_zero
+        assign saved[row][position] = 1'b0;
+      end
+    end
   end
 
-  // Stage 2: add the fraction, keeping its carry and whether it is nonzero
+  // Stage 2: add the fraction, keeping its carry and whether it is nonzero, and add the integer
+  // part without that carry
   // A sum a + b is zero in its low bits exactly when a ^ b equals (a | b) << 1 there, which needs no
   // carry chain.
   logic [FRACTION_BITS-1:0] fraction_first;
@@ -66,7 +94,7 @@ module seg_divider
   logic [FRACTION_BITS:0] fraction_sum;
   logic fraction_carry;
   logic fraction_nonzero;
-  logic [1:0][HIGH_BITS-1:0] saved_high;
+  logic [HIGH_BITS-1:0] high_sum;
 
   assign fraction_first = saved[0][FRACTION_BITS-1:0];
   assign fraction_second = saved[1][FRACTION_BITS-1:0];
@@ -75,15 +103,15 @@ module seg_divider
   always_ff @(posedge clk) begin
     fraction_carry <= fraction_sum[FRACTION_BITS];
     fraction_nonzero <= (fraction_first ^ fraction_second) != ((fraction_first | fraction_second) << 1);
-    saved_high <= {saved[1][PRODUCT_BITS-1:FRACTION_BITS], saved[0][PRODUCT_BITS-1:FRACTION_BITS]};
+    high_sum <= saved[0][PRODUCT_BITS-1:FRACTION_BITS] + saved[1][PRODUCT_BITS-1:FRACTION_BITS];
   end
 
-  // Stage 3: add the integer part
+  // Stage 3: add the carry of the fraction
   logic [HIGH_BITS-1:0] upper;
   logic remainder_low;
 
   always_ff @(posedge clk) begin
-    upper <= saved_high[0] + saved_high[1] + HIGH_BITS'(fraction_carry);
+    upper <= high_sum + HIGH_BITS'(fraction_carry);
     remainder_low <= fraction_nonzero;
   end
 

@@ -76,7 +76,7 @@ module seg_pad
       end
       rows[SYM_BITS] = CARRY_SAVE_BITS'(~PRODUCT_WIDTH'(agg_total[sub]));
       rows[SYM_BITS + 1] = CARRY_SAVE_BITS'(1);
-      sums = carry_save(rows);
+      sums = carry_save(rows, 1'b0);
       pad_saved[multiplier] <= {PRODUCT_WIDTH'(sums[1]), PRODUCT_WIDTH'(sums[0])};
     end
   end

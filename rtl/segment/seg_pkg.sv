@@ -111,12 +111,15 @@ package seg_pkg;
 
   // Reduce up to 23 rows of up to 46 bits to two with carry-save adders
   // The adders are written out so that the rows meet no carry chain, which is left to the caller.
-  // Unused rows and bits are zero and fall away in synthesis.
+  // Unused rows and bits are zero and fall away in synthesis. With reach set, the rows are masks of
+  // the bits that can be set, and the result gives the bits of the two sums that can be set, so that
+  // a caller registers no bit that is always zero.
   localparam int CARRY_SAVE_ROWS = RECIP_BITS;
   localparam int CARRY_SAVE_BITS = PRODUCT_BITS;
 
   function automatic logic [1:0][CARRY_SAVE_BITS-1:0] carry_save(
-      input logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] rows);
+      input logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] rows,
+      input logic reach);
     logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] level;
     int count;
     int next;
@@ -132,7 +135,7 @@ package seg_pkg;
           first = level[row];
           second = level[row + 1];
           third = level[row + 2];
-          level[next] = first ^ second ^ third;
+          level[next] = reach ? (first | second | third) : (first ^ second ^ third);
           level[next + 1] = ((first & second) | (first & third) | (second & third)) << 1;
           next = next + 2;
         end else begin
