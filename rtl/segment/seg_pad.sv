@@ -59,25 +59,53 @@ module seg_pad
   );
 
   // Form end x N_DBPS - used bits in carry-save form
-  // The rows of the product, the inverted used bits and the 1 that completes their negation are
-  // reduced to two, so that the only carry chain comes in the next cycle. The segment holds the
-  // common end from its end_valid to the next one, so both slots and the commands read it directly.
+  // The rows of the product and the negated used bits are reduced to two, so that the only carry
+  // chain comes in the next cycle. The low bits of the used bits are TOTAL_LOW_BITS, which is not
+  // zero, so the negation is the inverted word count above the negated low bits. The segment holds
+  // the common end from its end_valid to the next one, so both slots and the commands read it
+  // directly.
+  localparam int WORD_SHIFT = $bits(TOTAL_LOW_BITS);
+  localparam logic [WORD_SHIFT-1:0] NEGATED_LOW_BITS = -TOTAL_LOW_BITS;
+
+  function automatic logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] pad_rows(
+      input logic [SYM_BITS-1:0] end_value, input logic [NDBPS_BITS-1:0] data_bits,
+      input logic [PRODUCT_WIDTH-WORD_SHIFT-1:0] negated_words);
+    logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] rows;
+    rows = '0;
+    for (int row = 0; row < SYM_BITS; row++) begin
+      rows[row] = end_value[row] ? (CARRY_SAVE_BITS'(data_bits) << row) : '0;
+    end
+    rows[SYM_BITS] = CARRY_SAVE_BITS'({negated_words, NEGATED_LOW_BITS});
+    return rows;
+  endfunction
+
+  // Register only the bits that some end, N_DBPS and total can set
+  localparam logic [1:0][CARRY_SAVE_BITS-1:0] SAVED_REACH = carry_save(pad_rows('1, '1, '1), 1'b1);
+
   logic [MULTIPLIERS-1:0][1:0][PRODUCT_WIDTH-1:0] pad_saved;
 
-  always_ff @(posedge pad_clk) begin
-    for (int multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin
-      logic [1:0] sub;
-      logic [CARRY_SAVE_ROWS-1:0][CARRY_SAVE_BITS-1:0] rows;
-      logic [1:0][CARRY_SAVE_BITS-1:0] sums;
-      sub = 2'(2 * multiplier) + 2'(odd_slot);
-      rows = '0;
-      for (int row = 0; row < SYM_BITS; row++) begin
-        rows[row] = end_symbols[row] ? (CARRY_SAVE_BITS'(agg_ndbps[sub]) << row) : '0;
+  for (genvar multiplier = 0; multiplier < MULTIPLIERS; multiplier++) begin : g_multiplier
+    logic [1:0] sub;
+    logic [1:0][CARRY_SAVE_BITS-1:0] sums;
+
+    assign sub = 2'(2 * multiplier) + 2'(odd_slot);
+    assign sums = carry_save(pad_rows(end_symbols, agg_ndbps[sub],
+                                      ~(PRODUCT_WIDTH - WORD_SHIFT)'(agg_total[sub][USED_BITS-1:WORD_SHIFT])), 1'b0);
+
+    for (genvar row = 0; row < 2; row++) begin : g_row
+      for (genvar position = 0; position < PRODUCT_WIDTH; position++) begin : g_bit
+        if (SAVED_REACH[row][position]) begin : g_register
+          logic saved_bit;
+
+          always_ff @(posedge pad_clk) begin
+            saved_bit <= sums[row][position];
+          end
+
+          assign pad_saved[multiplier][row][position] = saved_bit;
+        end else begin : g_zero
+          assign pad_saved[multiplier][row][position] = 1'b0;
+        end
       end
-      rows[SYM_BITS] = CARRY_SAVE_BITS'(~PRODUCT_WIDTH'(agg_total[sub]));
-      rows[SYM_BITS + 1] = CARRY_SAVE_BITS'(1);
-      sums = carry_save(rows, 1'b0);
-      pad_saved[multiplier] <= {PRODUCT_WIDTH'(sums[1]), PRODUCT_WIDTH'(sums[0])};
     end
   end
 
