@@ -97,7 +97,7 @@ module seg_lane
 
   // Stage 2: word in the ring register
   logic arrive_valid;
-  source_t arrive_source;
+  source_t arrive_source_n;
 
   // Skid entries for words that arrive while the lane is held
   logic [1:0] skid_count;
@@ -108,7 +108,7 @@ module seg_lane
   logic decode_valid;
   logic limit_valid;
   source_t decode_source;
-  source_t limit_source;
+  source_t limit_source_n;
   source_t decide_source;
 
   // Move the stages forward into free space
@@ -150,7 +150,7 @@ module seg_lane
       head_source = skid_head_source;
     end else begin
       word = ring_data[arrive_sub][D_RETRY-1:0];
-      head_source = arrive_source;
+      head_source = ~arrive_source_n;
     end
   end
 
@@ -239,9 +239,13 @@ module seg_lane
     .gated_clk(decide_clk)
   );
 
+  // Hold the arriving source inverted
+  // A flop here drives only an inverted output, so a register copied from another in the same
+  // polarity needs an inverter on every bit. Every second copy down the lane is held inverted
+  // instead: the arriving source and the fields that pass through stage 4.
   always_ff @(posedge lane_clk) begin
     read_source <= issue_source;
-    arrive_source <= read_source;
+    arrive_source_n <= ~read_source;
   end
 
   // Build the skid entries only where the lane can be held
@@ -273,10 +277,10 @@ module seg_lane
       end
       if (arrive_push) begin
         if (skid_count == 2'd0 || (skid_count == 2'd1 && head_take)) begin
-          skid_source[0] <= arrive_source;
+          skid_source[0] <= ~arrive_source_n;
           skid_word[0] <= ring_data[arrive_sub][D_RETRY-1:0];
         end else begin
-          skid_source[1] <= arrive_source;
+          skid_source[1] <= ~arrive_source_n;
           skid_word[1] <= ring_data[arrive_sub][D_RETRY-1:0];
         end
       end
@@ -340,36 +344,36 @@ module seg_lane
     decode_shift <= word_shift;
   end
 
-  // Stage 4: TXOP limit in bits, as two partial products
+  // Stage 4: TXOP limit in bits, as two partial products, and the other fields inverted
   // The low product drops its low four bits, which never reach the room in words. The high one is
   // limit x N_DBPS[16:9], 17 bits.
-  logic [STA_BITS-1:0] limit_station;
-  logic [SN_BITS-1:0] limit_sn;
-  logic [MCS_BITS-1:0] limit_mcs;
-  logic [1:0] limit_width;
-  logic [1:0] limit_nss;
-  logic [1:0] limit_ac;
-  logic [WORD_BITS-1:0] limit_words;
+  logic [STA_BITS-1:0] limit_station_n;
+  logic [SN_BITS-1:0] limit_sn_n;
+  logic [MCS_BITS-1:0] limit_mcs_n;
+  logic [1:0] limit_width_n;
+  logic [1:0] limit_nss_n;
+  logic [1:0] limit_ac_n;
+  logic [WORD_BITS-1:0] limit_words_n;
   logic [SYM_BITS+4:0] limit_product_low;
   logic [SYM_BITS+7:0] limit_product_high;
-  logic [NDBPS_BITS-1:0] limit_ndbps;
-  logic [RECIP_BITS-1:0] limit_recip;
-  logic [SHIFT_BITS-1:0] limit_shift;
+  logic [NDBPS_BITS-1:0] limit_ndbps_n;
+  logic [RECIP_BITS-1:0] limit_recip_n;
+  logic [SHIFT_BITS-1:0] limit_shift_n;
 
   always_ff @(posedge limit_clk) begin
-    limit_source <= decode_source;
-    limit_station <= decode_station;
-    limit_sn <= decode_sn;
-    limit_mcs <= decode_mcs;
-    limit_width <= decode_width;
-    limit_nss <= decode_nss;
-    limit_ac <= decode_ac;
-    limit_words <= decode_words;
+    limit_source_n <= ~decode_source;
+    limit_station_n <= ~decode_station;
+    limit_sn_n <= ~decode_sn;
+    limit_mcs_n <= ~decode_mcs;
+    limit_width_n <= ~decode_width;
+    limit_nss_n <= ~decode_nss;
+    limit_ac_n <= ~decode_ac;
+    limit_words_n <= ~decode_words;
     limit_product_low <= (SYM_BITS + 5)'(((SYM_BITS + 9)'(decode_limit[0]) * (SYM_BITS + 9)'(decode_ndbps[8:0])) >> 4);
     limit_product_high <= (SYM_BITS + 8)'(decode_limit[1]) * (SYM_BITS + 8)'(decode_ndbps[NDBPS_BITS-1:9]);
-    limit_ndbps <= decode_ndbps;
-    limit_recip <= decode_recip;
-    limit_shift <= decode_shift;
+    limit_ndbps_n <= ~decode_ndbps;
+    limit_recip_n <= ~decode_recip;
+    limit_shift_n <= ~decode_shift;
   end
 
   // Stage 5: room left under the limit once this MPDU is in, in words
@@ -377,23 +381,25 @@ module seg_lane
   // product P exactly when B > floor((P - 16) / 32) - W, which is the room held here. The floor is
   // (P + 16) / 32 - 1, and the low partial product alone decides the carry out of the low five bits.
   logic [SYM_BITS+3:0] limit_room_low;
+  logic [WORD_BITS-1:0] limit_words;
 
+  assign limit_words = ~limit_words_n;
   assign limit_room_low = (SYM_BITS + 4)'((limit_product_low + (SYM_BITS + 5)'(1)) >> 1);
 
   always_ff @(posedge decide_clk) begin
-    decide_source <= limit_source;
-    decide_station <= limit_station;
-    decide_sn <= limit_sn;
-    decide_mcs <= limit_mcs;
-    decide_width <= limit_width;
-    decide_nss <= limit_nss;
-    decide_ac <= limit_ac;
+    decide_source <= ~limit_source_n;
+    decide_station <= ~limit_station_n;
+    decide_sn <= ~limit_sn_n;
+    decide_mcs <= ~limit_mcs_n;
+    decide_width <= ~limit_width_n;
+    decide_nss <= ~limit_nss_n;
+    decide_ac <= ~limit_ac_n;
     decide_words <= limit_words;
     decide_slack <= $signed(SLACK_BITS'(limit_room_low)) + $signed(SLACK_BITS'(limit_product_high) << 4) -
                     $signed(SLACK_BITS'(limit_words)) - SLACK_BITS'(1);
-    decide_ndbps <= limit_ndbps;
-    decide_recip <= limit_recip;
-    decide_shift <= limit_shift;
+    decide_ndbps <= ~limit_ndbps_n;
+    decide_recip <= ~limit_recip_n;
+    decide_shift <= ~limit_shift_n;
   end
 
   assign decide_rearm = decide_source.rearm;

@@ -537,8 +537,8 @@ module seg_packer
   logic [LANES-1:0] divide_valid;
   logic [LANES-1:0][1:0] divide_sub;
   logic [LANES-1:0][TOTAL_WORD_BITS-1:0] divide_words;
-  logic [LANES-1:0][RECIP_BITS-1:0] divide_recip;
-  logic [LANES-1:0][SHIFT_BITS-1:0] divide_shift;
+  logic [LANES-1:0][RECIP_BITS-1:0] divide_recip_n;
+  logic [LANES-1:0][SHIFT_BITS-1:0] divide_shift_n;
   logic [LANES-1:0] quotient_valid;
   logic [LANES-1:0][1:0] quotient_sub;
   logic [LANES-1:0][QUOTIENT_BITS-1:0] quotient;
@@ -551,13 +551,14 @@ module seg_packer
     end
   end
 
+  // Hold the reciprocal and shift inverted, since they are copies of the lane's registers
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       if (accept[lane]) begin
         divide_sub[lane] <= decide_sub[lane];
         divide_words[lane] <= words_next[lane];
-        divide_recip[lane] <= decide_recip[lane];
-        divide_shift[lane] <= decide_shift[lane];
+        divide_recip_n[lane] <= ~decide_recip[lane];
+        divide_shift_n[lane] <= ~decide_shift[lane];
       end
     end
   end
@@ -569,8 +570,8 @@ module seg_packer
       .in_valid(divide_valid[lane]),
       .in_tag(divide_sub[lane]),
       .used_bits({divide_words[lane], TOTAL_LOW_BITS}),
-      .reciprocal(divide_recip[lane]),
-      .shift(divide_shift[lane]),
+      .reciprocal(~divide_recip_n[lane]),
+      .shift(~divide_shift_n[lane]),
       .out_valid(quotient_valid[lane]),
       .out_tag(quotient_sub[lane]),
       .symbols(quotient[lane])
