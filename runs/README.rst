@@ -105,6 +105,7 @@ release-3   dso_scheduler        release sign-off    +101.0  0        +9.1   0  
 release-3   dso_scheduler_eco    release sign-off    +100.7  0        +9.1   0         0    3059        22897
 synth-8     segment_engine       synthesis           -32.9   n/a      n/a    n/a       n/a  7224        30384
 route-16    segment_engine       final               +9.4    0        +9.0   0         0    5912        41833
+synth-9     segment_engine       synthesis           -0.6    -0.6     n/a    n/a       n/a  7186        29926
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -129,3 +130,4 @@ signoff-15 to signoff-18 were run with ``--record`` and wrote runs/signoff.csv. 
 signoff-19 is the ECO'd top's sign-off run with ``--record`` on commit a04919f, which wrote its rows of runs/signoff.csv and ended in SIGNOFF PASS. eco-1 is the ECO of the packing counters on top-8, with the ECO step's own figures from its ``reports/eco_final.txt`` (setup at SS in the functional mode, hold the worst of SS and FF), its router's violation count and the sign-off's cell area and cell count (see eco-1). release-3 is release 1.1: ``make signoff`` on a clean checkout of commit 613b0f3 with the locked limits beside it, whose layouts of the three levels are identical to release-2's and whose ECO'd top is eco-1's (see release-3). Its hand-off port table of the ECO'd block is runs/handoff-3.txt.
 handoff-1 compares the top's timing views of top-6 with flat timing on route-14 and top-6, and has no row.
 synth-8 is the segment engine of the area recovery at two lanes on commit e04a290, with the SRAMs' area included, and route-16 its layout from that netlist to GDS; the record gives the figures of every commit of the change (see synth-8).
+synth-9 is the segment engine at two lanes after three further changes of the area recovery, with the SRAMs' area included; the record gives the figures of each commit and the counts at three and four lanes (see synth-9).
