@@ -109,6 +109,9 @@ synth-9     segment_engine       synthesis           -0.6    -0.6     n/a    n/a
 route-17    segment_engine       final               +6.6    0        +9.7   0         0    5843        41240
 top-9       dso_scheduler (own)  final               +139.7  0        +6.7   0         0    3010        22843
 flat-8      flat, all levels     flat timing         +51.5   0        +8.4   n/a       n/a  n/a         n/a
+signoff-20  segment_engine       sign-off route-17   +9.3    0        +9.7   0         0    5843        41240
+signoff-21  ack_merge            sign-off route-17   +6.8    0        +8.7   0         0    3135        20147
+signoff-22  dso_scheduler        sign-off top-9      +163.4  0        +7.4   0         0    3010        22843
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -135,3 +138,4 @@ handoff-1 compares the top's timing views of top-6 with flat timing on route-14 
 synth-8 is the segment engine of the area recovery at two lanes on commit e04a290, with the SRAMs' area included, and route-16 its layout from that netlist to GDS; the record gives the figures of every commit of the change (see synth-8).
 synth-9 is the segment engine at two lanes after three further changes of the area recovery, with the SRAMs' area included; the record gives the figures of each commit and the counts at three and four lanes (see synth-9).
 route-17 is the segment engine laid out from the netlist of synth-9 at its new outline, with the merge partition rebuilt byte-identical to release 1.0's, and top-9 the top around them at 295.81 x 286.74 um; flat-8 and boundary-3 (no row) are flat timing, the clock report and the boundary table on those layouts (see route-17).
+signoff-20 to signoff-22 are the sign-off runs of route-17 and top-9 with ``--record`` on commit f99fe98, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS, the partitions first so that the top's check of its levels read their runs.

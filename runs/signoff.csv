@@ -9,27 +9,27 @@ ack_merge,exceptions,6
 ack_merge,hold_slack_ns,0.008658
 ack_merge,multicycles,3
 ack_merge,period_ns,1.25
-ack_merge,power_mw,14.0936
+ack_merge,power_mw,14.0905
 ack_merge,setup_slack_ns,0.006819
 ack_merge,synth_cells,14674
 ack_merge,timed_endpoints,19854
 ack_merge,wire_length_um,115094
 dso_scheduler,bench_ack_interval,5
 dso_scheduler,bench_pack_rate_per_lane,1
-dso_scheduler,cell_area_um2,3055.57
-dso_scheduler,core_area_um2,32402.5
-dso_scheduler,die_area_um2,99043.6
+dso_scheduler,cell_area_um2,3009.79
+dso_scheduler,core_area_um2,29512.4
+dso_scheduler,die_area_um2,84821.1
 dso_scheduler,excepted_endpoints,824
 dso_scheduler,exceptions,17
-dso_scheduler,hold_slack_ns,0.009054
+dso_scheduler,hold_slack_ns,0.007384
 dso_scheduler,max_delays_ns,1.25
 dso_scheduler,multicycles,3
 dso_scheduler,period_ns,1.25
-dso_scheduler,power_mw,102.21
-dso_scheduler,setup_slack_ns,0.100952
-dso_scheduler,synth_cells,10939
-dso_scheduler,timed_endpoints,18884
-dso_scheduler,wire_length_um,513929
+dso_scheduler,power_mw,102.238
+dso_scheduler,setup_slack_ns,0.163362
+dso_scheduler,synth_cells,10824
+dso_scheduler,timed_endpoints,18912
+dso_scheduler,wire_length_um,497675
 dso_scheduler_eco,bench_ack_interval,5
 dso_scheduler_eco,bench_pack_rate_per_lane,1
 dso_scheduler_eco,cell_area_um2,3059.45
@@ -48,16 +48,16 @@ dso_scheduler_eco,timed_endpoints,18912
 dso_scheduler_eco,wire_length_um,515939
 segment_engine,bench_ack_interval,5
 segment_engine,bench_pack_rate_per_lane,1
-segment_engine,cell_area_um2,7368.85
-segment_engine,core_area_um2,14932.1
-segment_engine,die_area_um2,15475.9
+segment_engine,cell_area_um2,5842.66
+segment_engine,core_area_um2,12257
+segment_engine,die_area_um2,12750.2
 segment_engine,excepted_endpoints,96
 segment_engine,exceptions,6
-segment_engine,hold_slack_ns,0.009313
+segment_engine,hold_slack_ns,0.00973
 segment_engine,multicycles,3
 segment_engine,period_ns,1.25
-segment_engine,power_mw,19.4282
-segment_engine,setup_slack_ns,0.005468
-segment_engine,synth_cells,40739
-segment_engine,timed_endpoints,33724
-segment_engine,wire_length_um,299513
+segment_engine,power_mw,19.4288
+segment_engine,setup_slack_ns,0.009291
+segment_engine,synth_cells,29926
+segment_engine,timed_endpoints,28412
+segment_engine,wire_length_um,229132
