@@ -209,10 +209,11 @@ module segment_tb #(
   endtask
 
   task automatic write_descriptor(input int sub, input int station, input int tid, input int sn, input int length,
-                                  input int mcs, input int width_code = 0);
+                                  input int mcs, input int width_code = 0, input int streams = 1);
     logic [DESC_BITS-1:0] word;
     word = '0;
     word[D_WIDTH +: 2] = 2'(width_code);
+    word[D_NSS +: 2] = 2'(streams - 1);
     word[D_STATION +: STA_BITS] = STA_BITS'(station);
     word[D_TID +: TID_BITS] = TID_BITS'(tid);
     word[D_SN +: SN_BITS] = SN_BITS'(sn);
@@ -467,6 +468,23 @@ module segment_tb #(
     symbols = (bits + NDBPS_MCS7 - 1) / NDBPS_MCS7;
     exchange(sub, SEG_SUBS'(1) << sub, '0, SEG_SUBS'(1) << sub, symbols, station, 7, 0, symbols,
              (symbols * NDBPS_MCS7 - bits) / 8, lengths.size(), label);
+  endtask
+
+  // Send one MPDU alone to a common end far past its own total
+  // The pad follows the interface specification: (symbols x N_DBPS - used bits) / 8, rounded down.
+  task automatic send_long_end(input int sub, input int station, input int mcs, input int streams,
+                               input int data_bits, input int length, input int common_end, input string label);
+    int lengths[$];
+    int bits;
+    int symbols;
+    lengths.push_back(length);
+    bits = aggregate_bits(lengths);
+    symbols = (bits + data_bits - 1) / data_bits;
+    write_descriptor(sub, station, 0, 0, length, mcs, 0, streams);
+    exchange(sub, SEG_SUBS'(1) << sub, '0, SEG_SUBS'(1) << sub, common_end, station, mcs, 0, symbols,
+             (common_end * data_bits - bits) / 8, 1, label);
+    check({label, " streams"}, tx_cmd[sub][15:14], streams - 1);
+    acknowledge(station, sub, 1, 1, label);
   endtask
 
   // Complete a station's MPDUs before a window start and count what completes
@@ -1196,6 +1214,14 @@ module segment_tb #(
       check($sformatf("completions of station %0d after the rotation cases", station), done_by_station[station],
             written_by_station[station]);
     end
+
+    // Pad at long common ends on subchannels 0 and 1
+    // Both rates have bit 7 of N_DBPS set (1170 and 702), as have both ends (200 and 403), so the
+    // product row for end bit 7 in the pad multiplier of subchannels 0 and 1 carries 2^14 bits.
+    $display("Pads at common ends of 200 and 403 symbols on subchannels 0 and 1");
+    send_long_end(0, 50, 7, 1, NDBPS_MCS7, 1000, 200, "MCS 7 to 200 symbols on subchannel 0");
+    send_long_end(1, 51, 1, 3, 702, 1000, 403, "MCS 1, three streams, to 403 symbols on subchannel 1");
+
     check("cycles packing more than the lanes or building subchannels", lane_breaks, 0);
     check("cycles building while frozen", freeze_breaks, 0);
 
