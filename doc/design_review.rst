@@ -693,3 +693,49 @@ of 30 mutants over all modules and 19 of 20 control mutants, and the survivors a
        lane holds an undecided descriptor, the check finds one of 14 cycles. The script takes under
        a minute.
      - Survives. Redundant at two lanes, proved.
+
+Survivors of the release 2.0 draw
+---------------------------------
+
+The RTL of release 2.0 changes the draw. The sign-off mutant check of the segment engine
+(signoff-20) caught 28 of 30 mutants over all modules and 19 of 20 control mutants, with survivors
+6, 25 and 105, and that of the top (signoff-22) caught 28 of 30 and all 20 control mutants, with
+survivors 13 and 24. Survivor 25 of the segment engine is a bit of done_station, which the top does
+not read (unread port check, as mutant 27 above), 105 is the agg_closed mutant above, and 24 of the
+top is the retry beat mutant of A mutant that no port shows. The two new survivors can be seen at
+the segment's ports, and a unit testbench now catches each. The top-level testbench is locked, so
+the sign-off's draw still lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 30 30 12
+
+   * - Mutant
+     - Change
+     - Why the testbench missed it
+     - Check
+     - Outcome
+   * - 6 (segment)
+     - seg_pad.sv:76, bit 7 of N_DBPS stuck at 0 in the row of end bit 7 of the first pad
+       multiplier (subchannels 0 and 1).
+     - The pad comes out 2,048 bytes short when both the common end and N_DBPS have bit 7 set. 126
+       of the 224 rates set it. Since the top-level testbench checks every pad, its survival means
+       that no run pairs such a rate with a common end of 128 symbols or more on subchannel 0 or 1
+       of a segment. This is inferred from the survival, and the runs were not traced.
+     - Segment unit testbench (tests/unit/run_segment.sh) at two, three and four lanes: one MPDU at
+       MCS 7, 20 MHz, one stream to a common end of 200 symbols on subchannel 0 and one at MCS 1, 20
+       MHz, three streams to 403 symbols on subchannel 1, with the pad checked against the
+       specification's formula. With the mutant in a copy of the RTL it reads 26,196 and 32,309
+       bytes for 28,244 and 34,357.
+     - Caught by the unit testbench.
+   * - 13 (top)
+     - seg_backoff_medium.sv:100, bit 2 of the idle count stuck at 1 in the nonzero term of
+       pifs_idle, in one medium timer of segment 2.
+     - The term matters only when SIFS + slot is 0, which the TIMING register allows and no
+       top-level run writes. PIFS idle then reads high on a busy or disabled subchannel and at once
+       after the medium goes idle, and a 40 or 80 MHz request is made across a busy secondary.
+     - Backoff PIFS test (tests/unit/run_backoff_pifs.sh): one seg_backoff at SIFS 0 and slot 0
+       checks PIFS idle of a busy, a disabled and an idle subchannel, the wide requests across a
+       busy secondary and the first microsecond after the medium goes idle. It passes 12 of 12 on
+       the RTL, and the script applies the mutant to a copy, which must fail (8 of 12 fail).
+     - Caught by the unit testbench.
