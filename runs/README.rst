@@ -112,6 +112,9 @@ flat-8      flat, all levels     flat timing         +51.5   0        +8.4   n/a
 signoff-20  segment_engine       sign-off route-17   +9.3    0        +9.7   0         0    5843        41240
 signoff-21  ack_merge            sign-off route-17   +6.8    0        +8.7   0         0    3135        20147
 signoff-22  dso_scheduler        sign-off top-9      +163.4  0        +7.4   0         0    3010        22843
+release-4   segment_engine       release sign-off    +9.3    0        +9.7   0         0    5843        41240
+release-4   ack_merge            release sign-off    +6.8    0        +8.7   0         0    3135        20147
+release-4   dso_scheduler        release sign-off    +163.4  0        +7.4   0         0    3010        22843
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -139,3 +142,4 @@ synth-8 is the segment engine of the area recovery at two lanes on commit e04a29
 synth-9 is the segment engine at two lanes after three further changes of the area recovery, with the SRAMs' area included; the record gives the figures of each commit and the counts at three and four lanes (see synth-9).
 route-17 is the segment engine laid out from the netlist of synth-9 at its new outline, with the merge partition rebuilt byte-identical to release 1.0's, and top-9 the top around them at 295.81 x 286.74 um; flat-8 and boundary-3 (no row) are flat timing, the clock report and the boundary table on those layouts (see route-17).
 signoff-20 to signoff-22 are the sign-off runs of route-17 and top-9 with ``--record`` on commit f99fe98, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS, the partitions first so that the top's check of its levels read their runs.
+release-4 is release 2.0: ``make signoff`` on a clean checkout of commit 52f44eb with the locked limits beside it, whose layouts are identical to route-17 and top-9 and whose sign-off runs at the release bars gave the rows above (see release-4).

@@ -68,7 +68,8 @@ Each level below its tap, SS        299.6 to 301.0 ps     299.9 to 306.7 ps
 ==================================  ====================  ====================
 
 The boundary table (runs/boundary-3.txt) finds the partitions' views at most 0.1 ps optimistic
-against flat timing on any boundary section. The target checks pass on every level: the
+against flat timing on any boundary section, and at most 2.8 ps at a single pin (hold at FF at
+u_segment0/end_valid, +96.4 against +93.5 ps, one of 4 input pins over 1.5 ps). The target checks pass on every level: the
 floorplan and scan targets (outline 1.499:1, 56.07%, 24 chains of at most 280 flops in the segment
 engine, 9 top chains of at most 406 flops, channels at most 6.02 um), the SLVT share and the hold
 buffer share. ``make bump-sources`` on top-9 gave 49 VDD and 36 VSS bumps for the smaller die.
