@@ -6,8 +6,8 @@ point SoC, which holds one instance on its 320 MHz radio. It runs on the core cl
 and on the AHB-Lite clock hclk at 400 MHz, which is asynchronous to clk, and it is built in the ASAP7
 PDK. Inside its outline the top places four segment engines in the corners, the acknowledgment merge
 partition at the centre and 21 SRAMs in all. Signals are routed on M1 to M7 and the supply mesh on M8
-and M9. The outline is 314.60 x 314.82 um (top-8), and the block holds 210,294 cells as placed
-(route-15 and top-8).
+and M9. The outline is 295.81 x 286.74 um (top-9), and the block holds 166,988 cells as placed
+(route-17 and top-9).
 
 Every layout figure in these notes names the run that produced it. The ports and their behaviour are
 specified in *Ports, formats and registers*, and the reasons behind the floorplan, the clock tree and
@@ -354,7 +354,7 @@ The segment chains run from segment 0 to segment 3. Chains shift at 100 MHz on b
 must pulse hclk together with clk during shift to move bit 116. Hold rst_n and hresetn high
 throughout shift, since shift mode is timed and simulated with both resets inactive. No chain mixes
 clocks or crosses between levels, and each holds at most 512 flops. The longest, in the top,
-holds 405 flops (top-8). The SRAMs are not in the chains.
+holds 406 flops (top-9). The SRAMs are not in the chains.
 
 Power
 -----
@@ -367,8 +367,8 @@ have M1 rails and M5 straps of their own.
 
 The static IR analysis fed the top grid from 16 um micro-bumps on a 43.2 um grid for each rail, the
 VSS grid offset by half a pitch in both directions, 30.5 um between neighbouring bumps. On the die
-of top-8 these are 49 bumps for each rail (7 x 7), the first VDD bump centred 10.8 um from the west
-and south edges and the first VSS bump at 32.4 um. Each bump feeds every M9 strap of its rail that it
+of top-9 these are 49 VDD bumps (7 x 7) and 36 VSS bumps (6 x 6), the first VDD bump centred
+10.8 um from the west and south edges and the first VSS bump at 32.4 um. Each bump feeds every M9 strap of its rail that it
 overlaps. ``scripts/bump_sources.py`` writes these feed points into
 ``signoff/dso_scheduler.bumps.toml`` from the final DEF of the top (``make bump-sources``). If your
 bumps stand elsewhere, run the analysis again with your own feed points.
@@ -447,15 +447,15 @@ Flat timing reads the final netlist and extracted parasitics of every level and 
 block in both modes at SS and FF (``make flat-timing``). In flat-7 it met everywhere, with a worst
 setup slack of +17.8 ps at SS and a worst hold slack of +9.2 ps at FF.
 
-The boundary table of boundary-2 sets the partition views in the top against flat timing on every
-path between levels. No section of it reads the views more than 0.2 ps optimistic, and no single
-partition pin more than 2.3 ps.
+The boundary table of boundary-3 sets the partition views in the top against flat timing on every
+path between levels. No section of it reads the views more than 0.1 ps optimistic, and no single
+partition pin more than 2.8 ps (boundary-2 of release 1.0: 0.2 and 2.3 ps).
 
 The port table (``liberty_vs_flat.txt``) sets the block's SS and FF views against flat timing of
 the same layouts at the data ports of each interface, setup at SS and hold at FF. On the layouts of
-route-15 and top-8, with the derates applied, the views agree with flat timing to within 1.3 ps at
-every interface, each time on the pessimistic side (release-2, kept in the run records as
-handoff-2).
+route-17 and top-9, with the derates applied, the views agree with flat timing to within 1.1 ps at
+every interface, each time on the pessimistic side (release-4, kept in the run records as
+handoff-4). On those of route-15 and top-8 they agreed within 1.3 ps (handoff-2).
 
 The top's own timing, with the partitions as views, reads the block's output ports better than
 flat timing does. Budgeting the outputs, under Port budgets, gives the figures and says which of

@@ -143,3 +143,4 @@ synth-9 is the segment engine at two lanes after three further changes of the ar
 route-17 is the segment engine laid out from the netlist of synth-9 at its new outline, with the merge partition rebuilt byte-identical to release 1.0's, and top-9 the top around them at 295.81 x 286.74 um; flat-8 and boundary-3 (no row) are flat timing, the clock report and the boundary table on those layouts (see route-17).
 signoff-20 to signoff-22 are the sign-off runs of route-17 and top-9 with ``--record`` on commit f99fe98, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS, the partitions first so that the top's check of its levels read their runs.
 release-4 is release 2.0: ``make signoff`` on a clean checkout of commit 52f44eb with the locked limits beside it, whose layouts are identical to route-17 and top-9 and whose sign-off runs at the release bars gave the rows above (see release-4).
+handoff-4 (no row) is release-4's port table of the block's timing views against flat timing on route-17 and top-9.
