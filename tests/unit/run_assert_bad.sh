@@ -13,33 +13,61 @@ if [ "$clean" = 1 ]; then
   echo "Bad inputs left out: every check below must fail"
 fi
 
-# Copy the RTL and make the bad edits
-# The retry unit's limit compare lets a count at the limit re-arm, and the packer gives lane 1's
-# list write lane 0's subchannel whenever lane 0 writes too.
-bad_rtl=$build_root/rtl_bad
-mkdir -p "$bad_rtl"
-cp -r "$root/rtl" "$bad_rtl/"
-retry_file=$bad_rtl/rtl/segment/seg_retry.sv
-packer_file=$bad_rtl/rtl/segment/seg_packer.sv
+# Copy the RTL twice and make the bad edits
+# The unit testbench takes every edit but the list write, and the segment retry test takes that one
+# alone, because any of the others stops the whole engine before the packer writes two lists.
+unit_rtl=$build_root/rtl_units
+segment_rtl=$build_root/rtl_segment
+mkdir -p "$unit_rtl" "$segment_rtl"
+cp -r "$root/rtl" "$unit_rtl/"
+cp -r "$root/rtl" "$segment_rtl/"
+
+# Apply one sed edit and check that exactly one line took it
+bad_edit() {
+  file=$1/rtl/segment/$2
+  what=$3
+  expression=$4
+  result=$5
+  sed -i "$expression" "$file"
+  if [ "$(grep -c "$result" "$file")" != 1 ]; then
+    echo "FAIL the $what edit did not apply to $file"
+    failed=1
+  fi
+}
+
 if [ "$clean" != 1 ]; then
-  sed -i 's/end else if (resolve_retry\[entry\] >= resolve_limit) begin/end else if (resolve_retry[entry] > resolve_limit) begin/' \
-    "$retry_file"
-  sed -i 's/lane_write_sub\[lane\] <= decide_sub\[lane\];/lane_write_sub[lane] <= (accept[0] | drop[0]) ? decide_sub[0] : decide_sub[lane];/' \
-    "$packer_file"
-  if [ "$(grep -c 'resolve_retry\[entry\] > resolve_limit' "$retry_file")" != 1 ]; then
-    echo "FAIL the limit compare edit did not apply to $retry_file"
-    failed=1
-  fi
-  if [ "$(grep -c 'lane_write_sub\[lane\] <= (accept\[0\]' "$packer_file")" != 1 ]; then
-    echo "FAIL the list write edit did not apply to $packer_file"
-    failed=1
-  fi
+  echo "Making the bad edits in the copies of the RTL"
+  # The retry unit's limit compare lets a count at the limit re-arm
+  bad_edit "$unit_rtl" seg_retry.sv "limit compare" \
+    's/end else if (resolve_retry\[entry\] >= resolve_limit) begin/end else if (resolve_retry[entry] > resolve_limit) begin/' \
+    'resolve_retry\[entry\] > resolve_limit'
+  # A list write keeps the retried mark of the entry that it replaces
+  bad_edit "$unit_rtl" seg_retry.sv "retried mark" \
+    "s/retried_bank\[entry\] <= 1'b0;/retried_bank[entry] <= retried_bank[entry];/" \
+    'retried_bank\[entry\] <= retried_bank\[entry\];'
+  # The turn moves by one subchannel instead of by the lane count
+  bad_edit "$unit_rtl" seg_packer.sv "turn step" \
+    "s/assign rotation = 2'(turn) << FIXED_BITS;/assign rotation = 2'(turn);/" \
+    "assign rotation = 2'(turn);"
+  # A new aggregate keeps the words of the last one
+  bad_edit "$unit_rtl" seg_packer.sv "aggregate words" \
+    "s/agg_words\[sub\] <= '0;/agg_words[sub] <= agg_words[sub];/" \
+    'agg_words\[sub\] <= agg_words\[sub\];'
+  # The slot timer runs on every idle tick, AIFS included
+  bad_edit "$unit_rtl" seg_backoff_lane.sv "slot timer" \
+    's/end else if (aifs_done) begin/end else if (!timer_end) begin/' \
+    'end else if (!timer_end) begin'
+  # The packer gives lane 1's list write lane 0's subchannel whenever lane 0 writes too
+  bad_edit "$segment_rtl" seg_packer.sv "list write" \
+    's/lane_write_sub\[lane\] <= decide_sub\[lane\];/lane_write_sub[lane] <= (accept[0] | drop[0]) ? decide_sub[0] : decide_sub[lane];/' \
+    'lane_write_sub\[lane\] <= (accept\[0\]'
 fi
 
 # Build the unit testbench on the edited and on the real RTL
 unit_files="rtl/dso_pkg.sv rtl/common/clock_gate.sv rtl/common/sram_256x64.sv rtl/segment/seg_pkg.sv
   rtl/segment/seg_retry.sv rtl/segment/seg_ring.sv rtl/segment/seg_pad.sv rtl/segment/seg_rate_table.sv
-  rtl/segment/seg_lane.sv rtl/segment/seg_txop.sv"
+  rtl/segment/seg_lane.sv rtl/segment/seg_txop.sv rtl/segment/seg_divider.sv rtl/segment/seg_packer.sv
+  rtl/segment/seg_backoff_lane.sv"
 
 build_units() {
   rtl_root=$1
@@ -52,14 +80,14 @@ build_units() {
 }
 
 echo "Building the unit testbench on the edited and the real RTL"
-build_units "$bad_rtl" "$build_root/units_bad" &
+build_units "$unit_rtl" "$build_root/units_bad" &
 bad_job=$!
 build_units "$root" "$build_root/units_real" &
 real_job=$!
 
 # Build the segment retry test on the edited packer, two lanes
 echo "Building the segment retry test on the edited packer"
-segment_files=$(sed "s|^|$bad_rtl/|" "$root/rtl/segment/files.f")
+segment_files=$(sed "s|^|$segment_rtl/|" "$root/rtl/segment/files.f")
 segment_build=$build_root/segment_bad
 if ! verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY -j 2 \
     -GPACKER_LANES=2 --top-module segment_retry_tb -Mdir "$segment_build" \
@@ -100,7 +128,8 @@ run_unit_check() {
   return 0
 }
 
-# Each unit check and the message that its bad input must raise
+# Each unit check, the message that its bad input must raise, and the number of source lines that
+# must raise it when that is more than one
 checks="first_sn|first sequence number of subchannel 2 moved under sent or dropped entries
 overwrite|slot list entry overwritten
 nonzero_offset|aggregate opened at a nonzero offset
@@ -117,20 +146,28 @@ turning_hold|turning lane asked to hold
 turning_hold|turning lane held
 skid_overflow|lane skid overflow
 unsettled_grant|subchannel 0 granted before its total settled
-ac_changed|subchannel 0 resolved with another access category"
+ac_changed|subchannel 0 resolved with another access category
+retried_sent|sent entry 0 of list 1 marked as retried
+resolve_report|completion reported while resolving
+lane_residue|lane [01] decided subchannel [0-3]|2
+empty_words|empty aggregate on subchannel [0-3] holds [1-9][0-9]* words
+slot_range|slot timer passed the longest slot
+aifs_timer|slot timer ran during AIFS"
 
 bad_flag=""
 if [ "$clean" = 1 ]; then
   bad_flag=+clean
 fi
-while IFS='|' read -r name message; do
+while IFS='|' read -r name message places; do
   echo "Running unit check $name"
   if ! run_unit_check "$build_root/units_bad" "$name" $bad_flag; then
     failed=1
     continue
   fi
-  if grep -q "$message" "$build_root/units_bad.$name.log"; then
-    echo "PASS $name: \"$message\" on the bad input"
+  # Count the source lines that raised the message
+  raised=$(grep "$message" "$build_root/units_bad.$name.log" | grep -o '%Error: [^ ]*:[0-9]*:' | sort -u | wc -l)
+  if [ "$raised" -ge "${places:-1}" ]; then
+    echo "PASS $name: \"$message\" on the bad input, from $raised source line(s)"
   else
     grep '%Error' "$build_root/units_bad.$name.log" | head -5
     echo "FAIL $name: \"$message\" missing on the bad input, log in $build_root/units_bad.$name.log"

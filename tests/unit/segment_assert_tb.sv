@@ -258,6 +258,133 @@ module segment_assert_tb;
     .total_symbols(txop_total_symbols)
   );
 
+  // Two-lane packer on rings that always hold one 100-byte BE descriptor of station 7
+  logic [SEG_SUBS-1:0] pack_enable = '0;
+  logic [SEG_SUBS-1:0] pack_new_aggregate = '0;
+  logic [SEG_SUBS-1:0][SLOT_BITS:0] pack_ring_tail = '0;
+  logic [DESC_BITS-1:0] pack_descriptor;
+  logic [SEG_SUBS-1:0][COUNT_BITS-1:0] pack_agg_count;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [SEG_SUBS-1:0] pack_ring_read;
+  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] pack_ring_read_slot;
+  logic [SEG_SUBS-1:0][SLOT_BITS:0] pack_listed_commit;
+  logic [SEG_SUBS-1:0] pack_list_write;
+  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] pack_list_write_index;
+  logic [SEG_SUBS-1:0][SLOT_BITS-1:0] pack_list_write_slot;
+  logic [SEG_SUBS-1:0][OFFSET_BITS-1:0] pack_list_write_offset;
+  logic [SEG_SUBS-1:0][RETRY_BITS-1:0] pack_list_write_retry;
+  logic [SEG_SUBS-1:0][ENTRY_BITS-1:0] pack_list_write_state;
+  logic [SEG_SUBS-1:0] pack_list_free;
+  logic [SEG_SUBS-1:0][INDEX_BITS-1:0] pack_list_free_index;
+  logic [SEG_SUBS-1:0][USED_BITS-1:0] pack_agg_total;
+  logic [SEG_SUBS-1:0][STA_BITS-1:0] pack_agg_station;
+  logic [SEG_SUBS-1:0][SN_BITS-1:0] pack_agg_first_sn;
+  logic [SEG_SUBS-1:0][MCS_BITS-1:0] pack_agg_mcs;
+  logic [SEG_SUBS-1:0][1:0] pack_agg_width;
+  logic [SEG_SUBS-1:0][1:0] pack_agg_nss;
+  logic [SEG_SUBS-1:0][1:0] pack_agg_ac;
+  logic [SEG_SUBS-1:0][NDBPS_BITS-1:0] pack_agg_ndbps;
+  logic [SEG_SUBS-1:0][QUOTIENT_BITS-1:0] pack_agg_symbols;
+  logic [SEG_SUBS-1:0] pack_agg_settled;
+  logic [SEG_SUBS-1:0] pack_agg_closed;
+  logic [SEG_SUBS-1:0] pack_agg_over_limit;
+  logic [SEG_SUBS-1:0] pack_building;
+  logic [2:0] pack_packed_count;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    pack_descriptor = '0;
+    pack_descriptor[D_STATION +: STA_BITS] = STA_BITS'(7);
+    pack_descriptor[D_SN +: SN_BITS] = SN_BITS'(40);
+    pack_descriptor[D_LEN +: LEN_BITS] = LEN_BITS'(100);
+  end
+
+  seg_packer #(
+    .PACKER_LANES(2)
+  ) u_packer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .limit_symbols({AC_COUNT{SYM_BITS'(400)}}),
+    .limit_changed(1'b0),
+    .hold_active('0),
+    .hold_station('0),
+    .pack_enable(pack_enable),
+    .seal('0),
+    .new_aggregate(pack_new_aggregate),
+    .unpack('0),
+    .ring_write('0),
+    .ring_tail(pack_ring_tail),
+    .ring_data({SEG_SUBS{pack_descriptor}}),
+    .ring_read(pack_ring_read),
+    .ring_read_slot(pack_ring_read_slot),
+    .listed_commit(pack_listed_commit),
+    .rearm_mask('0),
+    .list_slot('0),
+    .list_retry('0),
+    .list_retried('0),
+    .report_pending('0),
+    .list_write(pack_list_write),
+    .list_write_index(pack_list_write_index),
+    .list_write_slot(pack_list_write_slot),
+    .list_write_offset(pack_list_write_offset),
+    .list_write_retry(pack_list_write_retry),
+    .list_write_state(pack_list_write_state),
+    .list_free(pack_list_free),
+    .list_free_index(pack_list_free_index),
+    .agg_count(pack_agg_count),
+    .agg_total(pack_agg_total),
+    .agg_station(pack_agg_station),
+    .agg_first_sn(pack_agg_first_sn),
+    .agg_mcs(pack_agg_mcs),
+    .agg_width(pack_agg_width),
+    .agg_nss(pack_agg_nss),
+    .agg_ac(pack_agg_ac),
+    .agg_ndbps(pack_agg_ndbps),
+    .agg_symbols(pack_agg_symbols),
+    .agg_settled(pack_agg_settled),
+    .agg_closed(pack_agg_closed),
+    .agg_over_limit(pack_agg_over_limit),
+    .building(pack_building),
+    .packed_count(pack_packed_count)
+  );
+
+  // Contention lane with an idle count that runs on every idle tick
+  logic backoff_tick = 1'b0;
+  logic [7:0] backoff_idle_count = '0;
+  logic [7:0] backoff_aifs_last = '0;
+  logic [3:0] backoff_slot_last = '0;
+  logic backoff_zero_elapsed;
+  // verilator lint_off UNUSEDSIGNAL
+  logic backoff_ready;
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      backoff_idle_count <= '0;
+    end else if (backoff_tick && backoff_idle_count != '1) begin
+      backoff_idle_count <= backoff_idle_count + 8'd1;
+    end
+  end
+
+  seg_backoff_lane u_backoff_lane (
+    .clk(clk),
+    .rst_n(rst_n),
+    .restart(1'b0),
+    .idle_tick(backoff_tick),
+    .idle_count(backoff_idle_count),
+    .aifs_last(backoff_aifs_last),
+    .slot_last(backoff_slot_last),
+    .ecw_min(4'd0),
+    .ecw_max(4'd0),
+    .random('0),
+    .traffic(1'b0),
+    .result_valid(1'b0),
+    .result_success(1'b0),
+    .ready(backoff_ready),
+    .zero_elapsed(backoff_zero_elapsed)
+  );
+
   // Drive inputs away from the sampling edge
   task automatic next_cycle();
     @(posedge clk);
@@ -292,6 +419,22 @@ module segment_assert_tb;
     timeout[sub] = 1'b1;
     next_cycle();
     timeout[sub] = 1'b0;
+  endtask
+
+  // Give every subchannel four descriptors to pack, then stop packing
+  task automatic pack_all();
+    pack_ring_tail = {SEG_SUBS{(SLOT_BITS + 1)'(4)}};
+    pack_enable = '1;
+    wait_cycles(20);
+    pack_enable = '0;
+    wait_cycles(2);
+  endtask
+
+  // Run the idle count for a number of ticks
+  task automatic idle_ticks(input int count);
+    backoff_tick = 1'b1;
+    wait_cycles(count);
+    backoff_tick = 1'b0;
   endtask
 
   // Stop on a stimulus that did not reach the state it was written for
@@ -514,6 +657,69 @@ module segment_assert_tb;
         next_cycle();
         txop_resolved[0] = 1'b0;
         check_state("exchange resolved", txop_busy[0] == 1'b0);
+      end
+
+      // Pack a BE entry of list 1 again after a timeout re-armed it
+      // The bad input here is a list write that keeps the retried mark, which the runner edits in.
+      "retried_sent": begin
+        flight_station[1] = STA_BITS'(9);
+        flight_ac[1] = 2'(AC_BE);
+        write_entry(1, 0, ENTRY_FLIGHT, 0, 0);
+        in_flight[1] = 1'b1;
+        pulse_timeout(1);
+        in_flight[1] = 1'b0;
+        wait_cycles(2);
+        check_state("entry re-armed and marked", rearm_mask[1][0] && list_retried[1][0]);
+        write_entry(1, 0, ENTRY_FLIGHT, 0, 1);
+      end
+
+      // Time out list 1, which is not in flight, while a drop written by the packer waits to be reported
+      "resolve_report": begin
+        flight_station[1] = STA_BITS'(9);
+        flight_ac[1] = 2'(AC_BE);
+        timeout[1] = !clean;
+        write_entry(1, 0, ENTRY_DROPPED, 0, 0);
+        check_state("drop listed", report_pending[1] == 1'b1);
+        wait_cycles(8);
+        timeout[1] = 1'b0;
+      end
+
+      // Pack every subchannel with two lanes
+      // The bad input here is a turn that moves by one subchannel, which the runner edits in.
+      "lane_residue": begin
+        pack_all();
+        check_state("aggregates packed", pack_agg_count != '0);
+      end
+
+      // Pack every subchannel, then start new aggregates
+      // The bad input here is a new aggregate that keeps its words, which the runner edits in.
+      "empty_words": begin
+        pack_all();
+        check_state("aggregates packed", pack_agg_count != '0);
+        pack_new_aggregate = '1;
+        next_cycle();
+        pack_new_aggregate = '0;
+        check_state("aggregates emptied", pack_agg_count == '0);
+      end
+
+      // Count slots of one more microsecond than the longest slot
+      "slot_range": begin
+        backoff_aifs_last = 8'd2;
+        backoff_slot_last = clean ? 4'd14 : 4'd15;
+        idle_ticks(4);
+        check_state("AIFS ended", backoff_zero_elapsed == 1'b1);
+        idle_ticks(20);
+      end
+
+      // Count an AIFS of nine ticks, short enough that a timer running through it stays within a slot
+      // The bad input here is a slot timer that runs on every idle tick, which the runner edits in.
+      "aifs_timer": begin
+        backoff_aifs_last = 8'd8;
+        backoff_slot_last = 4'd8;
+        idle_ticks(4);
+        check_state("AIFS still running", backoff_zero_elapsed == 1'b0);
+        idle_ticks(12);
+        check_state("AIFS ended", backoff_zero_elapsed == 1'b1);
       end
 
       default: $fatal(1, "unknown check %s", check_name);
