@@ -1,7 +1,7 @@
 # Acknowledgment merge partition, functional mode
 
 # Clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -72,7 +72,7 @@ set_output_delay {*}$clk_arrival -max $func_output_max [get_ports drop_*]
 set_output_delay {*}$clk_arrival -min $output_min [get_ports drop_*]
 
 # Scan
-set scan_delay [expr {$port_share * 1250}]
+set scan_delay [expr {$port_share * $func_period}]
 set_input_delay {*}$clk_arrival -max $scan_delay [get_ports scan_en]
 set_input_delay {*}$clk_arrival -max $scan_func_delay [get_ports scan_in*]
 set_input_delay {*}$clk_arrival -min $input_min [get_ports {scan_en scan_in*}]

@@ -59,8 +59,8 @@ set_output_delay {*}$hclk_arrival -min 0 $hclk_outputs
 
 # Crossings between clk and hclk
 # Bound the crossings to one clk period, because the request, acknowledge and reset synchronizers and the qualified AHB data are sampled by the other clock.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Leave out the hold check on the crossings, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -14,25 +14,26 @@ sdc = ["constraints/ack_merge.func.sdc"]
 name = "shift"
 sdc = ["constraints/ack_merge.shift.sdc"]
 
-# Port budgets between levels, from the mean clock arrival: launch stage 360 ps, top wiring 400 ps,
-# level skew 95 ps (tap spread 20, twice the 10 ps insertion tolerance, 5% OCV on 2 x 550 ps of uncommon tree),
-# shared for hold: outputs hold 50 ps after the mean clock arrival, so inputs may change 45 ps before it
+# Port budgets between levels at 1.111 ns, from the mean clock arrival: launch stage 360 ps, top wiring 300 ps,
+# level skew 85 ps at SS (tap spread 20, twice the 10 ps insertion tolerance, 5% OCV on 2 x 450 ps of uncommon tree),
+# shared for hold at FF: outputs hold 50 ps after the mean clock arrival and the hold skew is 70 ps, so inputs may
+# change 20 ps before it
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.045, 0.5]
-output_ns = [-0.05, 0.5]
+input_ns = [-0.02, 0.444]
+output_ns = [-0.05, 0.444]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [-0.045, 0.855]
-output_ns = [-0.05, 0.86]
+input_ns = [-0.02, 0.745]
+output_ns = [-0.05, 0.721]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [-0.45, 40.0]
+input_pct = [-0.2, 40.0]
 output_pct = [-0.5, 40.0]
 
 [[timing.port]]
