@@ -205,7 +205,9 @@ if {$pads > 0} {
 }
 detailed_placement
 
-# Repair at both corners in both modes
+# Move the late paths into SLVT, then repair at both corners in both modes
+source $flow_dir/vt_assign.tcl
+assign_slvt -placement
 repair_modes -placement
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,8 @@ puts "Overflow after the first route: $first_overflow"
 
 # Repair on the routed wires at both corners in both modes, then route the changes again
 global_route -start_incremental
+source $flow_dir/vt_assign.tcl
+assign_slvt -global_routing
 repair_modes -global_routing
 detailed_placement
 file delete -force $reports/congestion.rpt

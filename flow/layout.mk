@@ -77,10 +77,10 @@ KIT_LEF = $(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 define layout_route
-$(call layout_step,$(1),8_clock_tree,clock_tree,$(call layout_dir,$(1))/7_detail_place.odb flow/clock_tree.tcl)
-$(call layout_step,$(1),9_global_route,global_route,$(call layout_dir,$(1))/8_clock_tree.odb flow/global_route.tcl)
+$(call layout_step,$(1),8_clock_tree,clock_tree,$(call layout_dir,$(1))/7_detail_place.odb flow/clock_tree.tcl flow/vt_assign.tcl)
+$(call layout_step,$(1),9_global_route,global_route,$(call layout_dir,$(1))/8_clock_tree.odb flow/global_route.tcl flow/vt_assign.tcl)
 $(call layout_step,$(1),10_detail_route,detail_route,$(call layout_dir,$(1))/9_global_route.odb flow/detail_route.tcl)
-$(call layout_step,$(1),11_final,final,$(call layout_dir,$(1))/10_detail_route.odb flow/final.tcl)
+$(call layout_step,$(1),11_final,final,$(call layout_dir,$(1))/10_detail_route.odb flow/final.tcl flow/vt_assign.tcl)
 
 $(call layout_dir,$(1))/11_final.gds.inputs: $(call layout_dir,$(1))/11_final.def flow/stream.py layout-force
 	$$(call layout_stamp,$(call layout_dir,$(1))/11_final.def flow/stream.py,'$(KIT_GDS)')
