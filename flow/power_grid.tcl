@@ -34,9 +34,11 @@ for {set i 0} {$i < [llength $stack] - 1} {incr i} {
 define_pdn_grid -name sram -macro -cells $sram_masters -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
-# Drop the top's straps onto the partitions' M5 supply pins
+# Drop the top's straps onto the partitions' M5 supply pins. The core straps stop a halo short of
+# each partition, as of each SRAM, because an M5 strap that ran up to a partition's edge sat on the
+# track of an M5 pin there and left the router no way into it.
 if {[llength $block_masters] > 0} {
-  define_pdn_grid -name partition -macro -cells $block_masters -voltage_domains CORE
+  define_pdn_grid -name partition -macro -cells $block_masters -halo $macro_halo -voltage_domains CORE
   add_pdn_connect -grid partition -layers {M5 M6}
 }
 
