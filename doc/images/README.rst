@@ -4,7 +4,8 @@ Layout pictures
 Each picture shows one level's final layout of run route-14 (the top of top-6), drawn from its final
 DEF by ``flow/image.tcl`` and cut to 16 colours (``make layout-images``). Macros are filled, standard
 cells are outlined, and fill, taps, wires and the supply grid are left out. Pins are marked at the die
-edge. The top is drawn too coarse for its standard cells to show.
+edge. At the top's 0.5 um a pixel a standard cell is smaller than a pixel, so its own cells show
+where they stand rather than one by one.
 
 The picture of the top's clock is generated from the same DEF by ``flow/clock_image.py`` in KLayout
 and cut to 16 colours in the same way. It shows the top's own standard cells without fill and taps,
