@@ -54,3 +54,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and scan_out is tied low in the RTL"
+
+# Goals of release 3.0, derived in the plan (The 900 MHz speed grade)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 16.1

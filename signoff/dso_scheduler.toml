@@ -98,3 +98,16 @@ reason = "the queue manager's buffer reference travels with the descriptor and i
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "an AHB-Lite slave answers BUSY as IDLE and SEQ as NONSEQ, so only htrans[1] tells a transfer apart"
+
+# Goals of release 3.0, derived in the plan (The 900 MHz speed grade), with the power of every level
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 116.0

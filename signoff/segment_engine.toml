@@ -62,10 +62,10 @@ what = "unread_input"
 names = ["grant_ac[0]", "grant_ac[1]"]
 reason = "a segment takes each aggregate's access category from the aggregate itself; the winning category sets the group's TXOP limit, which the coordinator applies before the common end"
 
-# Goals of release 2.0, derived in the plan (Area recovery of the segment engine)
+# Goals of release 3.0, derived in the plan (The 900 MHz speed grade), on release 2.0's outline
 [[goal]]
 figure = "synth_cells"
-max = 30000
+max = 30900
 
 [[goal]]
 figure = "registers"
@@ -77,4 +77,16 @@ max = 6050
 
 [[goal]]
 figure = "die_area_um2"
-max = 13800
+max = 13150
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "power_mw"
+max = 22.0
