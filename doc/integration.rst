@@ -2,12 +2,13 @@ Integration notes
 =================
 
 The subchannel scheduler (dso_scheduler) is delivered as one hard block for the MAC of the access
-point SoC, which holds one instance on its 320 MHz radio. It runs on the core clock clk at 800 MHz
-and on the AHB-Lite clock hclk at 400 MHz, which is asynchronous to clk, and it is built in the ASAP7
+point SoC, which holds one instance on its 320 MHz radio. It runs on the core clock clk, signed off
+at a 900 MHz grade (1.111 ns) that also covers the mission's 800 MHz, and on the AHB-Lite clock
+hclk at 400 MHz, which is asynchronous to clk, and it is built in the ASAP7
 PDK. Inside its outline the top places four segment engines in the corners, the acknowledgment merge
 partition at the centre and 21 SRAMs in all. Signals are routed on M1 to M7 and the supply mesh on M8
-and M9. The outline is 295.81 x 286.74 um (top-9), and the block holds 166,988 cells as placed
-(route-17 and top-9).
+and M9. The outline is 296.03 x 286.74 um (top-11), and the block holds 167,067 cells as placed
+(route-18 and top-11).
 
 Every layout figure in these notes names the run that produced it. The ports and their behaviour are
 specified in *Ports, formats and registers*, and the reasons behind the floorplan, the clock tree and
@@ -82,7 +83,7 @@ Clocks
 =====  ===========  =================  ==========  ==============================================
 Clock  Pin          Function mode      Shift mode  Tree
 =====  ===========  =================  ==========  ==============================================
-clk    South, M5    1.25 ns (800 MHz)  10 ns       H-tree on M6 and M7 to six taps, a tree below
+clk    South, M5    1.111 ns           10 ns       H-tree on M6 and M7 to six taps, a tree below
                                                    each tap
 hclk   North, M5    2.5 ns (400 MHz)   10 ns       Tree of its own for the AHB slave
 =====  ===========  =================  ==========  ==============================================
@@ -96,13 +97,13 @@ and below its tap every level holds the mean clock arrival of its port registers
 5% on-chip variation.
 
 =================================================  ==================  ==================
-Insertion (clock report of flat-7)                 SS                  FF
+Insertion (clock report of flat-9)                 SS                  FF
 =================================================  ==================  ==================
-Root to each of the five partition taps            128.5 to 134.0 ps   87.3 to 90.3 ps
-Each level, tap to the mean of its port registers  299.6 to 301.0 ps   not reported
-Root to the registers, midway early to late        412.3 to 456.0 ps   252.2 to 289.2 ps
-Root to the latest flop (limit 600 ps)             490.7 ps            310.4 ps
-Skew over 40,209 registers (limit 100 ps)          43.7 ps             37.0 ps
+Root to each of the five partition taps            124.6 to 129.8 ps   83.1 to 86.5 ps
+Each level, tap to the mean of its port registers  290.4 to 308.4 ps   not reported
+Root to the registers, midway early to late        406.1 to 471.5 ps   247.6 to 299.3 ps
+Root to the latest flop (limit 600 ps)             505.4 ps            320.1 ps
+Skew over 34,852 registers (limit 100 ps)          65.4 ps             51.8 ps
 =================================================  ==================  ==================
 
 The Liberty of the block gives its clk pin the insertion from the pin to the registers at each
@@ -203,25 +204,25 @@ the rest of the period less 30 ps of setup uncertainty.
      - clk
      - 550 ps
      - 0 ps
-     - 670 ps
+     - 531 ps
    * - Block ack
      - ba_valid, ba_data and ba_last in, ba_ready out
      - clk
      - 500 ps
      - 0 ps
-     - 720 ps
+     - 581 ps
    * - CCA and NAV
      - phy_cca, phy_nav_valid, phy_nav_mask and phy_nav_us in
      - clk
      - 600 ps
      - 0 ps
-     - 620 ps
+     - 481 ps
    * - Transmit commands
      - phy_tx_valid and phy_tx_cmd out
      - clk
      - 625 ps
      - 0 ps
-     - 595 ps
+     - 456 ps
    * - AHB-Lite
      - Every AHB-Lite input and output
      - hclk
@@ -231,9 +232,9 @@ the rest of the period less 30 ps of setup uncertainty.
    * - Scan chains, function mode
      - scan_in and scan_out of bits 0 to 115
      - clk
-     - 500 ps
+     - 444 ps
      - 0 ps
-     - 1.97 ns over two cycles
+     - 1.75 ns over two cycles
    * - Scan chains, function mode
      - scan_in[116] and scan_out[116]
      - hclk
@@ -263,7 +264,7 @@ every output loaded with 10 fF, in both modes. The arcs of its Liberty are table
 and output load, so your own timing with the Liberty uses your real drivers and loads.
 
 rst_n and hresetn reach only the clear and set pins of their synchronizers, which the block times
-to within 1.25 ns of each pin with no hold check, so you can drive them from any clock. scan_en is
+to within 1.111 ns of each pin with no hold check, so you can drive them from any clock. scan_en is
 held constant in each mode (low in function mode, high in shift mode) and is not timed as data.
 
 Budgeting the outputs
@@ -354,7 +355,7 @@ The segment chains run from segment 0 to segment 3. Chains shift at 100 MHz on b
 must pulse hclk together with clk during shift to move bit 116. Hold rst_n and hresetn high
 throughout shift, since shift mode is timed and simulated with both resets inactive. No chain mixes
 clocks or crosses between levels, and each holds at most 512 flops. The longest, in the top,
-holds 406 flops (top-9). The SRAMs are not in the chains.
+holds 406 flops (top-11). The SRAMs are not in the chains.
 
 Power
 -----

@@ -29,7 +29,8 @@ Top ports
      - in
      - 1
      -
-     - Core clock, 800 MHz. Enters at the centre of the south edge.
+     - Core clock, 800 MHz, signed off at 1.111 ns (900 MHz grade). Enters at the centre of the
+       south edge.
    * - rst_n
      - in
      - 1
