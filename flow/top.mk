@@ -94,9 +94,10 @@ clock-report-bad: $(FLAT_VIEWS) $(TOP_DIR)/8_clock_tree.odb scripts/clock_report
 	@if $(call flat_env,$(TOP_LEVEL),$(CLOCK_BAD_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL).func.sdc) \
 	  $(PNR) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/clock_report.log 2>&1; then \
 	  echo "FAIL: the clock report passed the bad database"; exit 1; fi
-	@grep '^FAIL tap_spread\|passed,' $(CLOCK_BAD_DIR)/clock_report.log
+	@grep '^FAIL tap_spread\|^FAIL htree_insertion\|passed,' $(CLOCK_BAD_DIR)/clock_report.log
 	@grep -q '^FAIL tap_spread' $(CLOCK_BAD_DIR)/clock_report.log || { echo "FAIL: no tap spread failure"; exit 1; }
-	@echo "PASS: the bad database was refused on its tap spread"
+	@grep -q '^FAIL htree_insertion' $(CLOCK_BAD_DIR)/clock_report.log || { echo "FAIL: no H-tree insertion failure"; exit 1; }
+	@echo "PASS: the bad database was refused on its tap spread and its H-tree insertion"
 
 # Flat timing in every mode at both corners, one session each
 flat-timing: $(FLAT_VIEWS) scripts/flat_timing.tcl

@@ -11,6 +11,11 @@ set level_target 300.0
 set level_tolerance 10.0
 set target_corner SS
 
+# Tree figures that the hold and port budgets take, at SS and FF
+source [file join [file dirname [info script]] .. constraints partition_budgets.sdc]
+set htree_budget [dict create SS $htree_insertion FF $htree_insertion_fast]
+set level_budget_fast $partition_insertion_fast
+
 # Read the flat design with the tree propagated
 read_flat_design $corners
 set ::clock_tree_built 1
@@ -131,6 +136,9 @@ foreach corner $corners {
   set tap_values [dict values $taps]
   set spread [expr {[tcl::mathfunc::max {*}$tap_values] - [tcl::mathfunc::min {*}$tap_values]}]
   judge [expr {$spread <= $tap_spread_limit}] "tap_spread_$corner" [format "%.1f ps across %d taps (limit %.0f)" $spread [llength $tap_values] $tap_spread_limit]
+  set latest_tap [tcl::mathfunc::max {*}$tap_values]
+  judge [expr {$latest_tap <= [dict get $htree_budget $corner]}] "htree_insertion_$corner" \
+    [format "latest tap %.1f ps from the root (budget %.0f)" $latest_tap [dict get $htree_budget $corner]]
 
   # Insertion from the root to every register and skew over the hierarchy
   set latest 0.0
@@ -156,11 +164,9 @@ foreach corner $corners {
   set skew [expr {[tcl::mathfunc::max {*}$all_midway] - [tcl::mathfunc::min {*}$all_midway]}]
   judge [expr {$skew <= $skew_limit}] "skew_$corner" [format "%.1f ps over %d registers (limit %.0f)" $skew [llength $all_midway] $skew_limit]
 
-  # Insertion of each level from its tap to the mean of its port registers.
-  # The top's tap is taken as the mean of the partition taps.
-  if {$corner ne $target_corner} {
-    continue
-  }
+  # Insertion of each level from its tap to the mean of its port registers, against the target
+  # at SS and against the hold budget's figure at FF. The top's tap is taken as the mean of the
+  # partition taps.
   set tap_mean [mean $tap_values]
   dict for {owner ports} $level_ports {
     set reference [expr {$owner eq $flat_top ? $tap_mean : [dict get $taps $owner]}]
@@ -170,8 +176,13 @@ foreach corner $corners {
     if {[string match "*without a clock tree*" [dict get $flat_sources $level]]} {
       set note ", no clock tree"
     }
-    judge [expr {abs($insertion - $level_target) <= $level_tolerance}] "level_insertion_${owner}_$corner" \
-      [format "%.1f ps from tap to the mean of %d port registers (target %.0f +- %.0f%s)" $insertion [llength $ports] $level_target $level_tolerance $note]
+    if {$corner eq $target_corner} {
+      judge [expr {abs($insertion - $level_target) <= $level_tolerance}] "level_insertion_${owner}_$corner" \
+        [format "%.1f ps from tap to the mean of %d port registers (target %.0f +- %.0f%s)" $insertion [llength $ports] $level_target $level_tolerance $note]
+    } else {
+      judge [expr {$insertion <= $level_budget_fast}] "level_insertion_${owner}_$corner" \
+        [format "%.1f ps from tap to the mean of %d port registers (budget %.0f%s)" $insertion [llength $ports] $level_budget_fast $note]
+    }
   }
 }
 
