@@ -14,6 +14,9 @@ build_dir=${BENCH_SIM_DIR:-build/bench_sim/$view}
 threads=${BENCH_THREADS:-2}
 limit_s=${BENCH_SIM_TIMEOUT:-$([ $view = rtl ] && echo 300 || echo 3600)}
 
+# Run clk at the period of design.json, as the sign-off's bench does
+period_ns=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 # Take the run list from the Verilator runner, so that both run the same set
 list_line=$(grep -m 1 '^runs=(.*)$' tb/run_bench.sh)
 list_text=${list_line#runs=(}
@@ -116,7 +119,7 @@ if [ $view = netlist ]; then
   printf '%s\n' "$build_dir/cells_R.v" "$build_dir/cells_L.v" "$build_dir/cells_SL.v" >> "$build_dir/files.f"
 fi
 source_root=$([ $view = rtl ] && echo "$rtl_root" || echo "$netlist_root")
-echo "bench runs in poppy on the $view of $source_root ($(grep -c . "$build_dir/files.f") files), logs in $build_dir"
+echo "bench runs in poppy on the $view of $source_root ($(grep -c . "$build_dir/files.f") files) with clk at $period_ns ns, logs in $build_dir"
 
 # Run each test and judge it as tb/run_bench.sh does
 # A run passes on exit 0 with BENCH PASS as its last line and no report of a failure. The
@@ -128,7 +131,8 @@ for run in "${runs[@]}"; do
   log="$build_dir/$run.log"
   run_start=$(date +%s%N)
   timeout --kill-after=10 "$limit_s" poppy sim -f "$build_dir/files.f" --top dso_tb --timescale 1ns/1ps \
-    --threads "$threads" --build-threads "$threads" --seed 1 "${sim_options[@]}" "+test=$run" > "$log" 2>&1 < /dev/null
+    --threads "$threads" --build-threads "$threads" --seed 1 "${sim_options[@]}" "+test=$run" "+period_ns=$period_ns" \
+    > "$log" 2>&1 < /dev/null
   status=$?
   tenths=$(( ($(date +%s%N) - run_start) / 100000000 ))
   seconds=$((tenths / 10)).$((tenths % 10))
