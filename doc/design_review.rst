@@ -10,7 +10,9 @@ plan, M1 to M3 what the protocol models found, F1 to F5 faults found while the s
 was written, D1 to D6 faults found in the design since, L1 to L6 the findings of a review of
 the change to two packer lanes, and A1 to A10 the findings of a review of the area recovery of the
 segment engine (plan, Area recovery of the segment engine), made on the plan of commit fb95246
-before its RTL was written. Rows A1 to A10 name the test that is to cover each; until the RTL of the
+before its RTL was written. Rows B1 to B10 are the findings of a review of the 900 MHz speed grade
+(plan, The 900 MHz speed grade), made on the plan of commit 3437d66 after the first layouts at
+1.111 ns (route-18, top-11) and before their sign-off runs. Rows A1 to A10 name the test that is to cover each; until the RTL of the
 change passes it, the row's status says so.
 
 A fault is fixed when the specification states the fix. Where the run that covers it fails on the
@@ -545,6 +547,88 @@ the segment unit testbench there at two, three and four lanes.
        together.
      - Fixed in the plan
      - The sign-off goals of the segment engine.
+   * - B1
+     - The threshold voltage stage stopped at 20% of cells, while the leakage and power goals
+       assume at most 10%. At 20% a segment engine draws 22.28 mW against its goal of 22.0, the
+       merge partition 16.40 against 16.1 and the design 117.4 against 116 mW.
+     - Serious
+     - The stage stops at 10%, and the plan gives the power left in hand at that share (0.07 and
+       0.02 mW) and asks a level that needs more SLVT to show its power first.
+     - Fixed
+     - The power goals in the sign-off configurations; the SLVT share in the layout reports.
+   * - B2
+     - The top's port budgets (456 ps for phy_tx at SS) leave out the 420 to 430 ps of insertion to
+       the top's port registers. If the outside world's delays counted from the clk pin, 29 ps
+       would be left.
+     - Serious
+     - None needed in the design: every budget counts from the mean clock arrival at the block's
+       port registers, and the block's Liberty gives that insertion as its clk pin's latency. The
+       plan now says so where it derives the path to the output ports.
+     - Fixed in the plan
+     - The hand-off port table of the release run (Liberty against flat timing).
+   * - B3
+     - The skews of 85 and 70 ps rest on a 150 ps H-tree and 300 and 200 ps partition trees, but
+       the insertion budget allowed the H-tree 260 ps, and nothing bounded the trees at FF. At
+       260 and 310 ps the SS skew is 97 ps.
+     - Minor
+     - The clock report checks the latest tap at 150 ps (SS) and 100 ps (FF) and each level's port
+       registers at 200 ps below the tap at FF, and the insertion budget gives the H-tree 150 ps.
+       It refuses the bad clock database on the H-tree figure as well as on the tap spread.
+     - Fixed
+     - make clock-report (flat-9: 129.8, 86.5 and 184.5 ps) and make clock-report-bad.
+   * - B4
+     - The stage took back a cell only where hold fell under 0 ps, while the goal is +5 ps, so a
+       path at +6 ps could end at +1 ps.
+     - Minor
+     - The stage takes back cells on paths under the level's hold goal of 5 ps.
+     - Fixed
+     - The hold goals in the sign-off configurations.
+   * - B5
+     - The stage works on paths under 10 ps, but the top's goal is +50 ps from the +0.7 ps of
+       study-2.
+     - Minor
+     - The top does not run the stage. Its +0.7 ps came with release 2.0's views, which carried
+       the old budget's hold buffers, and its repair reached +98.9 ps in top-11. The plan says so.
+     - Fixed in the plan
+     - The top's setup goal of +50 ps in its sign-off configuration.
+   * - B6
+     - SRAM setup at -87.5 ps needs 92.5 ps to meet the goal, and SLVT gives 60 to 100 ps on its
+       400 ps of logic, so the plan's gain may fall short.
+     - Minor
+     - The plan estimates the gain for that path, names sizing in the repair and, failing that, a
+       register ahead of the SRAM address as the fallback.
+     - Fixed in the plan
+     - route-18 (segment engine +15.2 ps) and the segment engine's setup goal.
+   * - B7
+     - The die-area goals of 13,150 and 87,400 um2 are 3.14% and 3.04% above release 2.0's 12,750
+       and 84,821 um2, more than the 3% that the speed grade allows.
+     - Minor
+     - The sign-off configurations of the segment engine and the top tighten them to 13,132 and
+       87,365 um2. The merge partition's 9,300 um2 is within 3% of 9,033 um2.
+     - Fixed
+     - The die-area goals in the sign-off configurations.
+   * - B8
+     - The hold budget was argued at FF only, while sign-off checks hold at SS too, where the skew
+       is 85 ps against the 70 ps of the budget.
+     - Minor
+     - The plan states the SS case: hold buffers and launch paths are 1.3 to 2.5 times slower at
+       SS than at FF, which covers the 15 ps.
+     - Fixed in the plan
+     - Sign-off's hold at SS; route-18 reads +26.5 and +25.7 ps.
+   * - B9
+     - The scan budget of 811 ps leaves the partition 270 ps after the setup uncertainty, not the
+       300 ps that the plan stated.
+     - Minor
+     - The plan gives both figures.
+     - Fixed in the plan
+     - The functional scan paths in sign-off's setup check.
+   * - B10
+     - The plan said that the output budget stays 721 ps. Release 2.0's output maximum was 860 ps,
+       and only the launch share of 360 ps stays.
+     - Minor
+     - Reworded.
+     - Fixed in the plan
+     - None needed.
 
 
 A mutant that no port shows

@@ -111,3 +111,8 @@ min = 0.005
 [[goal]]
 figure = "power_mw"
 max = 116.0
+
+# Release 2.0's die with at most 3% more, which the locked goal rounds up
+[[goal]]
+figure = "die_area_um2"
+max = 87365

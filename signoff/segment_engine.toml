@@ -62,7 +62,8 @@ what = "unread_input"
 names = ["grant_ac[0]", "grant_ac[1]"]
 reason = "a segment takes each aggregate's access category from the aggregate itself; the winning category sets the group's TXOP limit, which the coordinator applies before the common end"
 
-# Goals of release 3.0, derived in the plan (The 900 MHz speed grade), on release 2.0's outline
+# Goals of release 3.0, derived in the plan (The 900 MHz speed grade), with the die of release 2.0
+# plus at most 3%, which the locked goal rounds up
 [[goal]]
 figure = "synth_cells"
 max = 30900
@@ -77,7 +78,7 @@ max = 6050
 
 [[goal]]
 figure = "die_area_um2"
-max = 13150
+max = 13132
 
 [[goal]]
 figure = "setup_slack_ns"
