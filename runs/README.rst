@@ -115,6 +115,20 @@ signoff-22  dso_scheduler        sign-off top-9      +163.4  0        +7.4   0  
 release-4   segment_engine       release sign-off    +9.3    0        +9.7   0         0    5843        41240
 release-4   ack_merge            release sign-off    +6.8    0        +8.7   0         0    3135        20147
 release-4   dso_scheduler        release sign-off    +163.4  0        +7.4   0         0    3010        22843
+study-2     segment_engine       route-17 at 1.111   -129.0  -44880   +9.7   0         0    5843        41240
+study-2     ack_merge            route-15 at 1.111   -129.3  -15677   +8.7   0         0    3135        20147
+study-2     dso_scheduler (own)  top-9 at 1.111      +0.7    0        n/a    0         0    3010        22843
+synth-10    segment_engine       synthesis           -51.5   -1480    n/a    n/a       n/a  7196        30143
+synth-10    ack_merge            synthesis           -32.5   -767     n/a    n/a       n/a  5464        14633
+synth-10    dso_scheduler (own)  synthesis           +51.1   0        n/a    n/a       n/a  2670        10971
+route-18    segment_engine       final               +15.2   0        +8.7   0         0    5829        41044
+route-18    ack_merge            final               +23.3   0        +9.4   0         0    3144        20382
+top-10      dso_scheduler (own)  detailed route      n/a     n/a      n/a    0         1    n/a         n/a
+top-11      dso_scheduler (own)  final               +98.9   0        +7.6   0         0    3028        22840
+flat-9      flat, all levels     flat timing         +23.6   0        +7.6   n/a       n/a  n/a         n/a
+signoff-23  segment_engine       sign-off route-18   +17.5   0        +8.5   0         0    5828        41044
+signoff-24  ack_merge            sign-off route-18   +27.6   0        +9.4   0         0    3144        20382
+signoff-25  dso_scheduler        sign-off top-11     +114.8  0        +6.9   0         0    3028        22840
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -144,3 +158,6 @@ route-17 is the segment engine laid out from the netlist of synth-9 at its new o
 signoff-20 to signoff-22 are the sign-off runs of route-17 and top-9 with ``--record`` on commit f99fe98, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS, the partitions first so that the top's check of its levels read their runs.
 release-4 is release 2.0: ``make signoff`` on a clean checkout of commit 52f44eb with the locked limits beside it, whose layouts are identical to route-17 and top-9 and whose sign-off runs at the release bars gave the rows above (see release-4).
 handoff-4 (no row) is release-4's port table of the block's timing views against flat timing on route-17 and top-9.
+study-2 times the routed layouts of release 2.0 (release-4) against the constraints of the 900 MHz grade with release 2.0's partition budgets, with its routed hold and area; its record also gives the RTL of release 2.0 synthesized and placed at 1.111 ns (see study-2).
+synth-10 is the synthesis of every level at 1.111 ns on the new partition budgets, with the SRAMs' area included and the top's own area without the partitions. route-18 lays out both partitions from it with the threshold voltage stage, top-10 is the first top around them, which stopped on a short at a merge partition pin after detailed routing, and top-11 the top after the strap halo; flat-9 and boundary-4 (no row) are flat timing, the clock report and the boundary table on route-18 and top-11 (see route-18).
+signoff-23 to signoff-25 are the sign-off runs of route-18 and top-11 with ``--record`` on commit 3777e35, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS (see route-18).
