@@ -1,5 +1,5 @@
 route-18: every level at 1.111 ns on the new budgets
-===================================================
+====================================================
 
 route-18 is ``make -j2 partitions LAYOUT_THREADS=6`` and then ``make final-dso_scheduler
 LAYOUT_THREADS=8`` with the constraints of the 900 MHz grade (commit 71e3cbb) and the threshold

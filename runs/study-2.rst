@@ -24,7 +24,7 @@ Synthesis and placement
 Level            Cells (synth.)  Synthesis WNS      Placement WNS (ideal)     Under 56 ps (5%)
 ===============  ==============  =================  ========================  =====================
 Segment engine   29,763          -64.0 ps           +13.7 ps                  100 endpoints
-Merge partition  14,666          -9.2 ps           +50.4 ps                  1 endpoint
+Merge partition  14,666          -9.2 ps            +50.4 ps                  1 endpoint
 Top, own cells   10,950          +92.2 ps           -156.5 ps                 see below
 ===============  ==============  =================  ========================  =====================
 
