@@ -1,8 +1,7 @@
 # Subchannel scheduler top, functional mode
 
 # Clocks
-set clk_period 1111
-create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -80,10 +79,9 @@ for {set chain 0} {$chain < $hclk_chain} {incr chain} {
   lappend clk_scan_out "scan_out\[$chain\]"
 }
 set clk_scan_inputs [get_ports [concat scan_en $clk_scan_in]]
-set clk_scan_delay [expr {0.4 * $clk_period}]
-set_input_delay {*}$clk_arrival -max $clk_scan_delay $clk_scan_inputs
+set_input_delay {*}$clk_arrival -max 444.4 $clk_scan_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_scan_inputs
-set_output_delay {*}$clk_arrival -max $clk_scan_delay [get_ports $clk_scan_out]
+set_output_delay {*}$clk_arrival -max 444.4 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_arrival -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$hclk_arrival -max 1000 [get_ports "scan_in\[$hclk_chain\]"]
 set_input_delay {*}$hclk_arrival -min 0 [get_ports "scan_in\[$hclk_chain\]"]
@@ -92,14 +90,14 @@ set_output_delay {*}$hclk_arrival -min 0 [get_ports "scan_out\[$hclk_chain\]"]
 
 # Resets
 # Bound each asynchronous reset to one clk period, because it reaches only the clear and set pins of its synchronizer.
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 # Leave out the hold check on the resets, since their release is retimed by the synchronizers.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # Crossings between clk and hclk
 # Bound the crossings to one clk period, because the request, acknowledge and reset synchronizers and the qualified AHB data are sampled by the other clock.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Leave out the hold check on the crossings, since the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
