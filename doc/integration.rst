@@ -445,18 +445,19 @@ Views against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Flat timing reads the final netlist and extracted parasitics of every level and times the whole
-block in both modes at SS and FF (``make flat-timing``). In flat-7 it met everywhere, with a worst
-setup slack of +17.8 ps at SS and a worst hold slack of +9.2 ps at FF.
+block in both modes at SS and FF (``make flat-timing``). In flat-9 it met everywhere, with a worst
+setup slack of +23.6 ps at SS and a worst hold slack of +7.6 ps at FF.
 
-The boundary table of boundary-3 sets the partition views in the top against flat timing on every
-path between levels. No section of it reads the views more than 0.1 ps optimistic, and no single
-partition pin more than 2.8 ps (boundary-2 of release 1.0: 0.2 and 2.3 ps).
+The boundary table of boundary-4 sets the partition views in the top against flat timing on every
+path between levels. No section of it reads the views optimistic by 0.1 ps or more, and no single
+partition pin more than 6.3 ps in setup at SS (13 pins over 1.5 ps, each with over 300 ps of slack)
+or 2.8 ps in hold at FF (boundary-3 of release 2.0: 0.2 and 2.8 ps).
 
 The port table (``liberty_vs_flat.txt``) sets the block's SS and FF views against flat timing of
 the same layouts at the data ports of each interface, setup at SS and hold at FF. On the layouts of
-route-17 and top-9, with the derates applied, the views agree with flat timing to within 1.1 ps at
-every interface, each time on the pessimistic side (release-4, kept in the run records as
-handoff-4). On those of route-15 and top-8 they agreed within 1.3 ps (handoff-2).
+route-18 and top-11, with the derates applied, the views agree with flat timing to within 0.8 ps at
+every interface, each time on the pessimistic side (release-6, kept in the run records as
+handoff-5). On those of route-17 and top-9 they agreed within 1.1 ps (handoff-4).
 
 The top's own timing, with the partitions as views, reads the block's output ports better than
 flat timing does. Budgeting the outputs, under Port budgets, gives the figures and says which of
