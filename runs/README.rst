@@ -129,6 +129,10 @@ flat-9      flat, all levels     flat timing         +23.6   0        +7.6   n/a
 signoff-23  segment_engine       sign-off route-18   +17.5   0        +8.5   0         0    5828        41044
 signoff-24  ack_merge            sign-off route-18   +27.6   0        +9.4   0         0    3144        20382
 signoff-25  dso_scheduler        sign-off top-11     +114.8  0        +6.9   0         0    3028        22840
+release-5   all levels           stopped, hand-off   n/a     n/a      n/a    n/a       n/a  n/a         n/a
+release-6   segment_engine       release sign-off    +17.5   0        +8.5   0         0    5828        41044
+release-6   ack_merge            release sign-off    +27.6   0        +9.4   0         0    3144        20382
+release-6   dso_scheduler        release sign-off    +114.8  0        +6.9   0         0    3028        22840
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -161,3 +165,5 @@ handoff-4 (no row) is release-4's port table of the block's timing views against
 study-2 times the routed layouts of release 2.0 (release-4) against the constraints of the 900 MHz grade with release 2.0's partition budgets, with its routed hold and area; its record also gives the RTL of release 2.0 synthesized and placed at 1.111 ns (see study-2).
 synth-10 is the synthesis of every level at 1.111 ns on the new partition budgets, with the SRAMs' area included and the top's own area without the partitions. route-18 lays out both partitions from it with the threshold voltage stage, top-10 is the first top around them, which stopped on a short at a merge partition pin after detailed routing, and top-11 the top after the strap halo; flat-9 and boundary-4 (no row) are flat timing, the clock report and the boundary table on route-18 and top-11 (see route-18).
 signoff-23 to signoff-25 are the sign-off runs of route-18 and top-11 with ``--record`` on commit 3777e35, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS (see route-18).
+release-5 is the first release run of release 3.0 on commit 74e0eb2, whose sign-off runs passed at the release bars and which stopped in the hand-off on the form of the top's SDC (see release-5). release-6 is release 3.0: ``make signoff`` on a clean checkout of commit edf5dc2 with the locked limits beside it, whose layouts are identical to route-18 and top-11 and whose sign-off runs at the release bars gave the rows above (see release-6).
+handoff-5 (no row) is release-6's port table of the block's timing views against flat timing on route-18 and top-11.
