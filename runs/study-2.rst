@@ -43,7 +43,7 @@ Routed layouts of release 2.0
 =============================  ==========  ==========  ====================================================
 Class, segment engine          Endpoints   Worst       Worst path
 =============================  ==========  ==========  ====================================================
-Input ports from the top       304         -129.0 ps   cfg_ac[34] to u_backoff.ecw_max_cfg[5]
+Input ports, rst_n included    333         -129.0 ps   cfg_ac[34] to u_backoff.ecw_max_cfg[5]
 Retry paths between levels     67          -121.1 ps   retry_data[9] to retry_data_q[9]
 Neighbour links                7           -118.3 ps   nbr_upper_in[4] to u_backoff.partner_nav[0]
 SRAM setup                     28          -87.5 ps    u_packer.walk_issue[17] to a ring SRAM's addr_in[7]
