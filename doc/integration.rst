@@ -451,7 +451,7 @@ setup slack of +23.6 ps at SS and a worst hold slack of +7.6 ps at FF.
 The boundary table of boundary-4 sets the partition views in the top against flat timing on every
 path between levels. No section of it reads the views optimistic by 0.1 ps or more, and no single
 partition pin more than 6.3 ps in setup at SS (13 pins over 1.5 ps, each with over 300 ps of slack)
-or 2.8 ps in hold at FF (boundary-3 of release 2.0: 0.2 and 2.8 ps).
+or 2.8 ps in hold at FF (boundary-3 of release 2.0: 0.1 and 2.8 ps).
 
 The port table (``liberty_vs_flat.txt``) sets the block's SS and FF views against flat timing of
 the same layouts at the data ports of each interface, setup at SS and hold at FF. On the layouts of
