@@ -29,8 +29,8 @@ Top ports
      - in
      - 1
      -
-     - Core clock, 800 MHz, signed off at 1.111 ns (900 MHz grade). Enters at the centre of the
-       south edge.
+     - Core clock, 800 to 900 MHz, signed off at 1.111 ns (900 MHz grade). Enters at the centre
+       of the south edge.
    * - rst_n
      - in
      - 1
@@ -40,7 +40,7 @@ Top ports
      - in
      - 1
      -
-     - AHB-Lite clock, 400 MHz, asynchronous to clk.
+     - AHB-Lite clock, at any frequency up to 400 MHz, with no phase relation to clk.
    * - hresetn
      - in
      - 1
@@ -138,6 +138,11 @@ Top ports
 Each output of the top comes from a register, gated only by the synchronized reset. The timing
 budgets of the ports are given in the plan (Port budgets).
 
+The ports and the crossings between clk and hclk are specified for clk at 800 to 900 MHz and hclk
+at any frequency up to 400 MHz, with no phase relation between them. The bound of 64 hclk cycles on
+an AHB transfer and each domain's view of the other's reset (see Resets) hold at every such pair of
+clocks.
+
 Descriptor port
 ~~~~~~~~~~~~~~~
 
@@ -153,7 +158,9 @@ Block-ack port
 
 A block ack is five beats: a header and four bitmap beats, with ba_last high on the fifth. The top
 takes one beat a cycle through a register slice near the west pins, and ba_ready stays high through
-a back-to-back stream, so a block ack is taken every five cycles. Framing is by ba_last alone:
+a back-to-back stream, so a block ack is taken every five cycles. A block ack reaches the block no
+earlier than the end of the PPDU that it answers, 14 x E microseconds after its transmit command
+(E is the command's symbol count). Framing is by ba_last alone:
 
 * After each reset of the clk domain, beats are dropped up to and including the first beat with
   ba_last. These beats are not counted.
@@ -202,7 +209,8 @@ A descriptor is rejected when its station is not admitted (airtime word bit 10 c
 not the station's agreement TID, its MCS is 14 or 15, or its length is zero.
 
 The queue manager offers each station's descriptors in rising sequence order (modulo 4096), as it
-assigns the numbers, so the descriptors of one station reach a ring in that order. The scheduler
+assigns the numbers, so the descriptors of one station reach a ring in that order. The sequence
+numbers of a station's accepted descriptors follow each other without a gap. The scheduler
 relies on it to retire ring entries: a ring entry retires only when no MPDU that the subchannel
 still lists lies at or before it in the ring, and the scheduler finds that MPDU as the one that
 opened the subchannel's last aggregate. It does not check the order.
@@ -789,7 +797,8 @@ segment_index + k of the block.
      - out
      - 1, 8, 1
      - Completion of one MPDU, acknowledged or dropped. Acknowledged MPDUs are reported one a
-       cycle, and each drop takes two cycles.
+       cycle, and drops at most every other cycle, with acknowledged reports free to come
+       between them.
    * - building
      - out
      - 4
