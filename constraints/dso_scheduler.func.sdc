@@ -19,6 +19,14 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
 
+# Derate the merge partition's SRAMs alike where flat timing reads them. The top's own
+# layout and views load no fakeram_256x128, so the lookup is quiet.
+set merge_srams [get_lib_cells -quiet */fakeram_256x128]
+if {[llength $merge_srams] > 0} {
+  set_timing_derate -cell_delay -early 0.90 $merge_srams
+  set_timing_derate -cell_delay -late 1.10 $merge_srams
+}
+
 # Mode
 # The layout may leave scan enable free, so that its hold repair also covers the shift paths.
 if {![info exists ::env(LAYOUT_SCAN_FREE)]} {
