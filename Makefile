@@ -203,7 +203,7 @@ SIGNOFF_STEPS = \
   scan-shift:netlists-final:scan-shift-final \
   four-state:four-state \
   bench-sim:bench-sim:bench-sim-netlist \
-  flat-timing:flat-timing \
+  flat-timing:flat-timing:flat-timing-bad \
   clock-report:clock-report:clock-report-bad \
   boundary-table:boundary-table \
   targets:check-targets:check-cells \

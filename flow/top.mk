@@ -101,17 +101,37 @@ clock-report-bad: $(FLAT_VIEWS) $(TOP_DIR)/8_clock_tree.odb scripts/clock_report
 	@grep -q '^FAIL sram_clock.*u_airtime_table' $(CLOCK_BAD_DIR)/clock_report.log || { echo "FAIL: no SRAM clock failure"; exit 1; }
 	@echo "PASS: the bad database was refused on its tap spread, its H-tree insertion and its SRAM clock"
 
-# Flat timing in every mode at both corners, one session each
+# Flat timing in every mode at both corners, one session each. Every session runs, and
+# the target fails when any of them finds a negative setup or hold slack or cannot judge.
 flat-timing: $(FLAT_VIEWS) scripts/flat_timing.tcl
 	@rm -f $(FLAT_DIR)/flat_timing.txt
-	@for mode in $(FLAT_MODES); do for corner in $(LAYOUT_CORNERS); do \
+	@failed=""; \
+	for mode in $(FLAT_MODES); do for corner in $(LAYOUT_CORNERS); do \
 	  echo "flat timing, $$mode at $$corner"; \
-	  $(call flat_env,$(TOP_LEVEL),$(FLAT_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL)).$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; exit 1; }; \
-	  sed -n '/^Flat timing, mode/,$$p' $(FLAT_DIR)/flat_timing_$${mode}_$$corner.log >> $(FLAT_DIR)/flat_timing.txt; \
-	done; done
-	@grep '^worst_\|worst slack' $(FLAT_DIR)/flat_timing.txt
+	  log=$(FLAT_DIR)/flat_timing_$${mode}_$$corner.log; \
+	  if ! $(call flat_env,$(TOP_LEVEL),$(FLAT_DIR)) FLAT_SDC=$(abspath constraints/$(TOP_LEVEL)).$$mode.sdc FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	    $(PNR) scripts/flat_timing.tcl > $$log 2>&1; then failed="$$failed $$mode/$$corner"; fi; \
+	  grep -q '^PASS flat hold' $$log || tail -20 $$log; \
+	  sed -n '/^Flat timing, mode/,$$p' $$log >> $(FLAT_DIR)/flat_timing.txt; \
+	done; done; \
+	grep '^worst_\|worst slack\|^PASS flat\|^FAIL flat' $(FLAT_DIR)/flat_timing.txt; \
+	if [ -n "$$failed" ]; then echo "FAIL: flat timing missed in$$failed"; exit 1; fi; \
+	echo "PASS: flat timing met setup and hold in every mode at every corner"
+
+# Flat timing must fail on the same design with constraints that no layout can meet: a setup
+# uncertainty of 1.2 ns and a hold uncertainty of 0.5 ns on both clocks
+FLAT_BAD_SDC = $(FLAT_DIR)/flat_timing_bad.sdc
+flat-timing-bad: $(FLAT_VIEWS) scripts/flat_timing.tcl
+	@printf 'source %s\nset_clock_uncertainty -setup 1200 [all_clocks]\nset_clock_uncertainty -hold 500 [all_clocks]\n' \
+	  $(abspath constraints/$(TOP_LEVEL).func.sdc) > $(FLAT_BAD_SDC)
+	@echo "Expecting flat timing to fail with $(FLAT_BAD_SDC)"
+	@if $(call flat_env,$(TOP_LEVEL),$(FLAT_DIR)) FLAT_SDC=$(abspath $(FLAT_BAD_SDC)) FLAT_MODE=func FLAT_CORNER=SS \
+	  $(PNR) scripts/flat_timing.tcl > $(FLAT_DIR)/flat_timing_bad.log 2>&1; then \
+	  echo "FAIL: flat timing passed the bad constraints"; exit 1; fi
+	@grep '^FAIL flat\|^PASS flat' $(FLAT_DIR)/flat_timing_bad.log
+	@grep -q '^FAIL flat setup' $(FLAT_DIR)/flat_timing_bad.log || { echo "FAIL: no setup failure"; exit 1; }
+	@grep -q '^FAIL flat hold' $(FLAT_DIR)/flat_timing_bad.log || { echo "FAIL: no hold failure"; exit 1; }
+	@echo "PASS: flat timing refused the bad constraints on setup and on hold"
 
 # Worst boundary paths of the partitions, the top with their views against flat timing:
 # setup at SS and hold at FF in the functional mode, each corner in a session of its own
@@ -142,4 +162,4 @@ output-ports: $(FLAT_VIEWS) $(BOUNDARY_VIEWS) scripts/output_ports.tcl
 	done; done
 	@grep -h ' slack ' $(BOUNDARY_DIR)/outputs_*.rpt
 
-.PHONY: output-ports boundary-table bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing
+.PHONY: output-ports boundary-table bump-sources column-use clock-tree-$(TOP_LEVEL) global-route-$(TOP_LEVEL) detail-route-$(TOP_LEVEL) final-$(TOP_LEVEL) flat-views clock-report clock-report-bad flat-timing flat-timing-bad

@@ -27,9 +27,11 @@ dict for {inst level} [partition_instances] {
 set segments [lsort $segments]
 
 # Worst setup and hold over the whole design
-puts [format "\nworst_setup_ps %.1f" [sta::worst_slack -max]]
+set worst_setup [sta::worst_slack -max]
+set worst_hold [sta::worst_slack -min]
+puts [format "\nworst_setup_ps %.1f" $worst_setup]
 puts [format "total_negative_setup_ps %.1f" [sta::total_negative_slack -max]]
-puts [format "worst_hold_ps %.1f" [sta::worst_slack -min]]
+puts [format "worst_hold_ps %.1f" $worst_hold]
 puts [format "total_negative_hold_ps %.1f" [sta::total_negative_slack -min]]
 puts "\nWorst setup paths"
 report_checks -path_delay max -group_path_count $path_count -format end
@@ -91,4 +93,21 @@ foreach delay {max min} {
   worst_through "Neighbour link, segment to segment" $neighbour_routes $delay
   worst_through "Retry path, merge partition to the top's register" $retry_out_routes $delay
   worst_through "Retry path, top register to a segment" $retry_in_routes $delay
+}
+
+# Judge the session: a negative slack fails, and so does a slack that is no number or no path
+set failed 0
+foreach {check slack} [list setup $worst_setup hold $worst_hold] {
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    puts "FAIL flat $check, mode $mode, corner $corner: no worst slack ($slack)"
+    set failed 1
+  } elseif {$slack < 0} {
+    puts [format "FAIL flat %s, mode %s, corner %s: worst slack %.1f ps" $check $mode $corner $slack]
+    set failed 1
+  } else {
+    puts [format "PASS flat %s, mode %s, corner %s: worst slack %.1f ps" $check $mode $corner $slack]
+  }
+}
+if {$failed} {
+  exit 1
 }
