@@ -41,6 +41,8 @@ module txop_coordinator
   logic [3:0] enable_80_q;
   logic [1:0] enable_160_q;
   logic [SUBCHANNELS-1:0] primary_q;
+  logic [SUBCHANNELS-1:0] unrefreshed_q;
+  logic [1:0] refresh_wait;
   logic [SUBCHANNELS-1:0][1:0] primary_width_q;
   logic [SEGMENTS-1:0] involved_q;
   logic [SYM_BITS-1:0] limit_q;
@@ -116,6 +118,23 @@ module txop_coordinator
     width_q <= request_width;
   end
 
+  // Hold the subchannels of the last grant out of arbitration in cycles 4 to 7 of its schedule.
+  // Until then request_q can still hold requests computed before the segments saw the grant, and
+  // the longest loop, through a partner segment's idle bits, reaches request_q in cycle 8.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      unrefreshed_q <= '0;
+      refresh_wait <= 2'd0;
+    end else if (step == 3'd3) begin
+      unrefreshed_q <= grant_own | grant_lent;
+      refresh_wait <= 2'd3;
+    end else if (refresh_wait != 2'd0) begin
+      refresh_wait <= refresh_wait - 2'd1;
+    end else begin
+      unrefreshed_q <= '0;
+    end
+  end
+
   // Keep a copy of the enabled spans beside the arbiter, so that the register file's wire
   // stays out of the grant path. A change of SUB_ENABLE acts one cycle later.
   always_ff @(posedge clk) begin
@@ -125,15 +144,15 @@ module txop_coordinator
       enable_80_q <= '1;
       enable_160_q <= '1;
     end else begin
-      enable_20_q <= sub_enable;
+      enable_20_q <= sub_enable & ~unrefreshed_q;
       for (int p = 0; p < 8; p++) begin
-        enable_40_q[p] <= &sub_enable[2 * p +: 2];
+        enable_40_q[p] <= &(sub_enable[2 * p +: 2] & ~unrefreshed_q[2 * p +: 2]);
       end
       for (int q = 0; q < 4; q++) begin
-        enable_80_q[q] <= &sub_enable[4 * q +: 4];
+        enable_80_q[q] <= &(sub_enable[4 * q +: 4] & ~unrefreshed_q[4 * q +: 4]);
       end
       for (int o = 0; o < 2; o++) begin
-        enable_160_q[o] <= &sub_enable[8 * o +: 8];
+        enable_160_q[o] <= &(sub_enable[8 * o +: 8] & ~unrefreshed_q[8 * o +: 8]);
       end
     end
   end
@@ -275,6 +294,8 @@ module txop_coordinator
   end
 
   // Cycle 3: register the totals, leaving out members over the limit
+  // A segment returns a total of 0 for a primary that it found no aggregate for, and that
+  // member is left out too.
   clock_gate u_total_gate (
     .clk(clk),
     .enable(step == 3'd3),
@@ -285,7 +306,7 @@ module txop_coordinator
   always_ff @(posedge gated_total_clk) begin
     if (step == 3'd3) begin
       for (int k = 0; k < SUBCHANNELS; k++) begin
-        member_q[k] <= primary_q[k] & total_valid[k / 4] & (total_symbols[k] <= limit_q);
+        member_q[k] <= primary_q[k] & total_valid[k / 4] & (total_symbols[k] != '0) & (total_symbols[k] <= limit_q);
         member_total_q[k] <= (primary_q[k] & total_valid[k / 4] & (total_symbols[k] <= limit_q)) ? total_symbols[k] : '0;
       end
     end
@@ -333,6 +354,25 @@ module txop_coordinator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       checks_on <= 1'b1;
+    end
+  end
+
+  // Check that no grant spans a subchannel of the previous grant before cycle 9 of that grant
+  logic [SUBCHANNELS-1:0] previous_span;
+  logic [3:0] grant_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_span <= '0;
+      grant_age <= 4'd15;
+    end else if (grant_valid != '0) begin
+      assert (!checks_on || grant_age >= 4'd9 || ((grant_own | grant_lent) & previous_span) == '0)
+        else $error("grant spans subchannels %h of the grant %0d cycles earlier, whose requests are not yet refreshed",
+                    (grant_own | grant_lent) & previous_span, grant_age);
+      previous_span <= grant_own | grant_lent;
+      grant_age <= 4'd1;
+    end else if (grant_age != 4'd15) begin
+      grant_age <= grant_age + 4'd1;
     end
   end
 
