@@ -121,6 +121,37 @@ module top_txop_tb;
     return grant;
   endfunction
 
+  // Hold requests after their grant for the given cycles, as the segments present them, and log
+  // each grant with its cycle counted from the first
+  logic [SUBCHANNELS-1:0] grant_spans[$];
+  int grant_cycles[$];
+
+  task automatic hold_requests(input int cycles);
+    int first;
+    grant_spans.delete();
+    grant_cycles.delete();
+    first = -1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(posedge clk);
+      #0.1;
+      if (grant_valid != '0) begin
+        if (first < 0) begin
+          first = cycle;
+        end
+        grant_spans.push_back(grant_own | grant_lent);
+        grant_cycles.push_back(cycle - first);
+        $display("  grant in cycle %0d: own %h lent %h", cycle - first, grant_own, grant_lent);
+      end
+    end
+    request = '0;
+    repeat (12) @(posedge clk);
+    #0.1;
+  endtask
+
+  function automatic bit grants_are(input logic [SUBCHANNELS-1:0] spans[$], input int cycles[$]);
+    return grant_spans == spans && grant_cycles == cycles;
+  endfunction
+
   // Compare random groups with the reference, grant and common end
   task automatic random_groups(input int trials);
     grant_t expected;
@@ -182,7 +213,7 @@ module top_txop_tb;
       repeat (2) @(posedge clk);
       #0.1;
       for (int k = 0; k < SUBCHANNELS; k++) begin
-        totals[k] = SYM_BITS'($urandom_range(1, 480));
+        totals[k] = ($urandom_range(7) == 0) ? '0 : SYM_BITS'($urandom_range(1, 480));
       end
       totals_valid = SEGMENTS'($urandom) | SEGMENTS'($urandom) | SEGMENTS'($urandom);
       total_valid = totals_valid;
@@ -195,7 +226,7 @@ module top_txop_tb;
       stayed = '0;
       covered = '0;
       for (int k = 0; k < SUBCHANNELS; k++) begin
-        if (expected.primary[k] && totals_valid[k / 4] && totals[k] <= limit) begin
+        if (expected.primary[k] && totals_valid[k / 4] && totals[k] != '0 && totals[k] <= limit) begin
           stayed[k] = 1'b1;
           if (totals[k] > expected_end) begin
             expected_end = totals[k];
@@ -303,6 +334,26 @@ module top_txop_tb;
     repeat (12) @(posedge clk);
 
     if (!late) begin
+      $display("Holding a 40 MHz request over subchannel 9 after 9 is granted");
+      @(posedge clk);
+      #0.1;
+      drive(9, 1, 0);
+      @(posedge clk);
+      #0.1;
+      drive(8, 3, 1);
+      hold_requests(14);
+      check("40 MHz span waits until cycle 9 of the grant on 9", grants_are('{16'h0200, 16'h0300}, '{0, 9}));
+
+      $display("Holding a 160 MHz request over subchannel 4 after 4 is granted, beside a request on 12");
+      drive(4, 1, 0);
+      @(posedge clk);
+      #0.1;
+      drive(0, 3, 3);
+      drive(12, 1, 0);
+      hold_requests(14);
+      check("other subchannels are granted in cycle 5 and the 160 MHz span in cycle 10",
+            grants_are('{16'h0010, 16'h1000, 16'h00FF}, '{0, 5, 10}));
+
       $display("Comparing random groups with the reference");
       random_groups(400);
     end
