@@ -8,10 +8,12 @@ module time_base (
 
   logic [9:0] count;
 
-  // Pulse once every configured number of cycles
+  // Pulse once every configured number of cycles, and hold the count while the setting is zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= 10'd1;
+      tick_us <= 1'b0;
+    end else if (clk_per_us == 10'd0) begin
       tick_us <= 1'b0;
     end else if (count >= clk_per_us) begin
       count <= 10'd1;
