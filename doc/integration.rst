@@ -141,8 +141,8 @@ software must write the airtime word of every station before the queue manager o
      - rst_n asserted
      - hresetn asserted
    * - desc_ready, ba_ready, phy_tx_valid
-     - Held low from clk edge 2 after rst_n falls until edge 6 after it rises. The first descriptor
-       and the first block-ack beat are taken at clk edge 7.
+     - Held low from clk edge 2 after rst_n falls until edge 8 after it rises. The first descriptor
+       and the first block-ack beat are taken at clk edge 9.
      - No effect
    * - ba_data, ba_last
      - After the release, beats are dropped up to and including the first beat with ba_last, and

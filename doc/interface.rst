@@ -528,20 +528,21 @@ within that edge's recovery window).
 =====================================================  ==================  ==================
 Signal                                                 Enters reset        Leaves reset
 =====================================================  ==================  ==================
-Synchronous reset of the top's clk logic               after clk edge 3    after clk edge 5
-rst_n of the partitions                                after clk edge 4    after clk edge 6
+Synchronous reset of the top's clk logic               after clk edge 3    after clk edge 7
+rst_n of the partitions (merge logic, segment inputs)  after clk edge 4    after clk edge 6
 Segment logic behind its input registers               after clk edge 5    after clk edge 7
-desc_ready, ba_ready and phy_tx_valid held low         after clk edge 2    after clk edge 6
+desc_ready, ba_ready and phy_tx_valid held low         after clk edge 2    after clk edge 8
 The clk reset as the hclk side sees it                 2 hclk edges later  2 hclk edges later
 Synchronous reset of the hclk logic                    after hclk edge 2   after hclk edge 4
 The hclk reset as the clk side sees it                 2 clk edges later   2 clk edges later
 =====================================================  ==================  ==================
 
 Logic acts on a synchronous reset at the edges that find it asserted. The top's clk logic, for
-example, takes its reset values from edge 4 after rst_n falls through edge 5 after it rises, and
-runs normally from edge 6 after it rises. The ready and valid outputs close a cycle before the
-logic enters reset and open a cycle after it leaves, because they are gated by the synchronizer's
-output and by the registered copy that resets the logic.
+example, takes its reset values from edge 4 after rst_n falls through edge 7 after it rises, and
+runs normally from edge 8 after it rises. It leaves reset together with the segment logic, so the
+first partition outputs that it registers are the partitions' reset values, however short the
+pulse on rst_n. The ready and valid outputs close a cycle before the logic enters reset, because
+they are gated by the synchronizer's output.
 
 A domain in reset stays so for at least two cycles of its clock, however short the pulse on its
 pin, and the clk domain's reset lasts longer than an hclk period, so each side always sees the
@@ -565,7 +566,7 @@ transfer answers ERROR, including one already waiting for the clk side when the 
 unless its acknowledge had already come back, in which case it answers normally. A write that
 answers ERROR this way may have been performed on an SRAM word, and is never performed in part.
 
-After release, the first descriptor and the first block-ack beat can be taken at clk edge 7 after
+After release, the first descriptor and the first block-ack beat can be taken at clk edge 9 after
 rst_n rises. That beat, and every beat up to its block ack's ba_last, is dropped (see Block-ack
 port). An AHB
 transfer sampled after the hclk side has seen the release is performed normally.

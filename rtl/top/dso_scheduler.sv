@@ -50,6 +50,8 @@ module dso_scheduler
   // Reset synchronizers
   logic core_async_n;
   logic core_sync_n;
+  logic partition_base_n;
+  logic partition_settle_n;
   logic core_rst_n;
   logic port_rst_n;
   logic bus_async_n;
@@ -69,14 +71,27 @@ module dso_scheduler
     .data_out(core_sync_n)
   );
 
-  // Reset the logic a cycle after the synchronizer, and gate the ready and valid outputs with
-  // both, so that a port closes before its logic enters reset and opens after the logic leaves it.
-  // A copy of the logic reset with few loads keeps the port gates off the logic's reset tree.
+  // Follow the partitions' reset through to their logic
+  // The partitions take their reset a cycle after the top, and a segment's logic one more cycle
+  // after its input registers, so the top stays in reset two cycles past the partitions' release.
+  // Its first registered partition outputs are then reset values, however short the rst_n pulse.
+  always_ff @(posedge clk) begin
+    partition_base_n <= core_sync_n;
+    partition_settle_n <= partition_base_n;
+  end
+
+  // Put the logic into reset a cycle after the synchronizer, and gate the ready and valid outputs
+  // with both, so that a port closes before its logic enters reset and opens after the logic
+  // leaves it. A copy of the logic reset with few loads keeps the port gates off the logic's reset
+  // tree.
   logic port_hold_n;
+  logic core_release_n;
+
+  assign core_release_n = core_sync_n & partition_base_n & partition_settle_n;
 
   always_ff @(posedge clk) begin
-    core_rst_n <= core_sync_n;
-    port_hold_n <= core_sync_n;
+    core_rst_n <= core_release_n;
+    port_hold_n <= core_release_n;
   end
 
   assign port_rst_n = core_sync_n & port_hold_n;
@@ -111,8 +126,8 @@ module dso_scheduler
   logic merge_rst_n;
 
   always_ff @(posedge clk) begin
-    segment_rst_n <= {SEGMENTS{core_rst_n}};
-    merge_rst_n <= core_rst_n;
+    segment_rst_n <= {SEGMENTS{partition_base_n}};
+    merge_rst_n <= partition_base_n;
   end
 
   // Partition connections
