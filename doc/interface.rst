@@ -542,13 +542,20 @@ example, takes its reset values from edge 4 after rst_n falls through edge 7 aft
 runs normally from edge 8 after it rises. It leaves reset together with the segment logic, so the
 first partition outputs that it registers are the partitions' reset values, however short the
 pulse on rst_n. The ready and valid outputs close a cycle before the logic enters reset, because
-they are gated by the synchronizer's output.
+they are gated by the synchronizer's output. The hclk side's view of the clk reset is counted from
+the edges at which the top's clk reset is asserted and released. Its release waits, in addition,
+until the clk side has seen that view low through a sync_2ff, which after a short pulse on rst_n
+can come after the top's clk logic has left reset.
 
 A domain in reset stays so for at least two cycles of its clock, however short the pulse on its
-pin, and the clk domain's reset lasts longer than an hclk period, so each side always sees the
-other's reset. No port accepts a transfer while the logic behind it is in reset. A descriptor or
-block-ack beat offered at the edge at which desc_ready or ba_ready falls is taken, and is lost with
-the rest of the clk domain's state.
+pin. The hclk side's view of the clk reset is held low until the clk side has seen it low, so the
+hclk side sees every clk reset at two or more hclk edges at any hclk frequency. The hclk reset
+lasts at least two hclk periods, which is at least four clk periods at the clocks allowed here (clk
+at 800 to 900 MHz, hclk at up to 400 MHz, in any phase), so the clk side sees every hclk reset.
+
+No port accepts a transfer while the logic behind it is in reset. A descriptor or block-ack beat
+offered at the edge at which desc_ready or ba_ready falls is taken, and is lost with the rest of
+the clk domain's state.
 
 Reset of the clk domain
 ~~~~~~~~~~~~~~~~~~~~~~~

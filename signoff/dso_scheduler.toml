@@ -58,8 +58,13 @@ reason = "the busy and acknowledge levels reach hclk only through u_ahb_slave.u_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "u_bus_reset_2ff.data_out*"]
-reason = "each domain's synchronized reset (the clk side's registered copy) reaches the other domain only through u_core_up_sync or u_bus_up_sync"
+from = ["core_up", "u_bus_reset_2ff.data_out*"]
+reason = "each domain's synchronized reset (the clk side's core_up copy) reaches the other domain only through u_core_up_sync or u_bus_up_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_up_sync.data_out*"]
+reason = "the hclk side's view of the clk reset returns to clk only through u_core_up_echo, which holds core_up low until hclk has sampled it"
 
 [[crossing]]
 scheme = "qualified"

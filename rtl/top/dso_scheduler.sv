@@ -54,6 +54,8 @@ module dso_scheduler
   logic partition_settle_n;
   logic core_rst_n;
   logic port_rst_n;
+  logic core_up;
+  logic core_up_echo;
   logic bus_async_n;
   logic bus_rst_n;
   logic core_up_in_bus;
@@ -111,7 +113,7 @@ module dso_scheduler
   // Cross each domain's reset to the other
   sync_2ff u_core_up_sync (
     .clk(hclk),
-    .data_in(core_rst_n),
+    .data_in(core_up),
     .data_out(core_up_in_bus)
   );
 
@@ -120,6 +122,20 @@ module dso_scheduler
     .data_in(bus_rst_n),
     .data_out(bus_up_in_core)
   );
+
+  // Hold the hclk side's view of the clk reset until hclk has sampled it
+  // A clk reset can be shorter than an hclk period at any hclk frequency, so core_up is released
+  // only after its low level has come back from hclk. The hclk reset needs no such hold, because
+  // it lasts two hclk periods, longer than two clk periods at every allowed clock.
+  sync_2ff u_core_up_echo (
+    .clk(clk),
+    .data_in(core_up_in_bus),
+    .data_out(core_up_echo)
+  );
+
+  always_ff @(posedge clk) begin
+    core_up <= core_release_n & (core_up | ~core_up_echo);
+  end
 
   // Register the partition resets
   logic [SEGMENTS-1:0] segment_rst_n;
