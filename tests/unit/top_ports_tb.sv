@@ -375,6 +375,9 @@ module top_ports_tb;
     response_us = 64;
     repeat (16) @(posedge clk);
     monitor_on = 1'b1;
+
+    // Wait for the hclk side to see the release, which takes longest with a slow hclk
+    repeat (6) @(posedge hclk);
   endtask
 
   // Pulse rst_n low between two clk edges: offset ns after an edge, for width ns
