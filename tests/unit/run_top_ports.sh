@@ -17,7 +17,7 @@ fi
 runs=(
   "stale_request +case=stale_request"
   "stale_request_control +case=stale_request_control"
-  "stale_random_1 +case=stale_random +seed=1 +steps=4000 +print=0"
+  "stale_random_9 +case=stale_random +seed=9 +steps=4000 +print=0"
   "stale_random_2 +case=stale_random +seed=2 +steps=4000 +print=0"
   "stale_random_5 +case=stale_random +seed=5 +steps=4000 +print=0"
   "reset_request +case=reset_request"
