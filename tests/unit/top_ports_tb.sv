@@ -674,11 +674,9 @@ module top_ports_tb;
   // Short clk reset while an AHB transfer waits for the clk side
   int ahb_hung = 0;
   int ahb_okay = 0;
-  int ahb_notes = 0;
   real slowest_answer = 0.0;
   logic [31:0] cap_value;
   bit cap_known = 1'b0;
-  bit data_checks_strict = 1'b1;
   int ahb_error_count = 0;
   string hung_offsets = "";
 
@@ -762,15 +760,9 @@ module top_ports_tb;
     end
   endtask
 
-  // Report a wrong outcome of a transfer cut by the reset. The hclk side is sure to see the clk
-  // domain's reset only while that reset outlasts an hclk period, so with a slower hclk these
-  // outcomes are noted and not counted.
+  // Report a wrong outcome of a transfer cut by the reset
   function automatic void data_fault(string message);
-    if (data_checks_strict) fail(message);
-    else begin
-      ahb_notes++;
-      if (ahb_notes <= 10) $display("NOTE %s: %s", case_name, message);
-    end
+    fail(message);
   endfunction
 
   task automatic run_reset_ahb(bit control);
@@ -786,8 +778,6 @@ module top_ports_tb;
     rounds = int'(span / step);
     $display("%s: clk %0.3f ns, hclk %0.3f ns, rst_n low %0.3f ns at %0d phases %0.3f ns apart", case_name, clk_period,
              hclk_period, width, rounds, step);
-    data_checks_strict = hclk_period <= 2.5;
-    if (!data_checks_strict) $display("%s: hclk slower than 400 MHz, so outcomes other than a hang are only noted", case_name);
     reset_both();
     for (int round = 0; round < rounds; round++) begin
       if (!cap_known) begin
@@ -801,8 +791,7 @@ module top_ports_tb;
                  ahb_error_count, ahb_hung);
       end
     end
-    $display("%s: %0d answered OKAY, %0d ERROR, %0d hung, %0d outcomes noted", case_name, ahb_okay, ahb_error_count,
-             ahb_hung, ahb_notes);
+    $display("%s: %0d answered OKAY, %0d ERROR, %0d hung", case_name, ahb_okay, ahb_error_count, ahb_hung);
     $display("%s: slowest answer %0.1f hclk cycles after the hclk side saw the clk domain leave reset", case_name,
              slowest_answer);
     if (ahb_hung > 0) $display("%s: hung at offsets (ns; r read, w write):%s", case_name, hung_offsets);
