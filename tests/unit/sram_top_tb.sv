@@ -332,7 +332,7 @@ module sram_top_tb;
         fall_edge = clk_edge;
 
         // Every level holds its reset values from clk edge 6 after rst_n falls, so the SRAMs must stay
-        // quiet from edge 7 until the top's logic runs again at edge 6 after rst_n rises.
+        // quiet from edge 7 until the top's logic runs again at edge 8 after rst_n rises.
         after_edge(fall_edge + 6);
         sram_gate_pkg::in_reset = 1'b1;
         sram_gate_pkg::snapshot_serial++;
@@ -341,7 +341,7 @@ module sram_top_tb;
         rise_edge = clk_edge;
         descriptors_on = 1'b0;
         acks_on = 1'b0;
-        after_edge(rise_edge + 6);
+        after_edge(rise_edge + 8);
         sram_gate_pkg::in_reset = 1'b0;
         sram_gate_pkg::compare_check = "reset retention";
         sram_gate_pkg::compare_serial++;
@@ -354,7 +354,7 @@ module sram_top_tb;
             $sformatf("%s: only %0d cycles checked in reset", paths[k], sram_gate_pkg::stats[paths[k]].reset_cycles));
     end
 
-    $display("sram_top: a descriptor offered from the release is taken at edge 7 and lands at slot 0");
+    $display("sram_top: a descriptor offered from the release is taken at edge 9 and lands at slot 0");
     wait (desc_valid == 1'b0);
     descriptors_manual = 1'b1;
     first_descriptor = descriptor(5, 77, 1234, 7);
@@ -372,7 +372,7 @@ module sram_top_tb;
     taken_edge = clk_edge;
     desc_valid = 1'b0;
     descriptors_manual = 1'b0;
-    check("reset", taken_edge - rise_edge == 7, $sformatf("first descriptor taken at clk edge %0d after rst_n rises, expected 7",
+    check("reset", taken_edge - rise_edge == 9, $sformatf("first descriptor taken at clk edge %0d after rst_n rises, expected 9",
                                                           taken_edge - rise_edge));
     repeat (20) @(negedge clk);
 

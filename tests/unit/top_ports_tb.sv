@@ -709,12 +709,12 @@ module top_ports_tb;
         rst_n = 1'b0;
 
         // The answer is due 64 hclk cycles after the hclk side sees the clk domain leave reset:
-        // clk edge 5 after the release, one more for its recovery window, then two hclk edges
+        // clk edge 7 after the release, one more for its recovery window, then two hclk edges
         // and one more for theirs.
         answer_deadline = 1.0e12;
         #(width);
         rst_n = 1'b1;
-        repeat (6) @(posedge clk);
+        repeat (8) @(posedge clk);
         repeat (3) @(posedge hclk);
         leave_time = $realtime;
         answer_deadline = $realtime + 64.5 * hclk_period;
