@@ -4,6 +4,7 @@ module bus_bridge (
   input  logic rst_n,
   input  logic scan_en,
   input  logic ahb_up,
+  input  logic core_seen,
 
   // Request from the bus clock domain
   input  logic request,
@@ -49,9 +50,11 @@ module bus_bridge (
   assign request_seen = request_sync & ahb_up;
 
   // Arm only after the request has been seen low since reset, so that a request left
-  // high from before a reset of this domain is never acted on
+  // high from before a reset of this domain is never acted on. The arming also waits until
+  // the bus side has seen that reset (core_seen), since hclk can raise a request after the
+  // reset has begun and before it sees it, and answers that request with ERROR.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !core_seen) begin
       armed <= 1'b0;
     end else if (!request_seen) begin
       armed <= 1'b1;

@@ -137,6 +137,18 @@ module dso_scheduler
     core_up <= core_release_n & (core_up | ~core_up_echo);
   end
 
+  // Let the bridge take requests two cycles after core_up rises
+  // A request that hclk raised before it saw the reset is then already in the bridge's
+  // synchronizer, which keeps the bridge from arming until hclk has withdrawn it.
+  logic [1:0] core_up_delay;
+  logic core_seen;
+
+  always_ff @(posedge clk) begin
+    core_up_delay <= {core_up_delay[0], core_up};
+  end
+
+  assign core_seen = core_up_delay[1] & core_up;
+
   // Register the partition resets
   logic [SEGMENTS-1:0] segment_rst_n;
   logic merge_rst_n;
@@ -540,6 +552,7 @@ module dso_scheduler
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .ahb_up(bus_up_in_core),
+    .core_seen(core_seen),
     .request(request),
     .hold_address(hold_address),
     .hold_write(hold_write),
