@@ -29,6 +29,7 @@ runs=(
   "reset_ahb_1111_2500 +case=reset_ahb +clk_ns=1.111 +hclk_ns=2.5 +print=0"
   "reset_ahb_1250_7300 +case=reset_ahb +clk_ns=1.25 +hclk_ns=7.3 +span_ns=6 +print=0"
   "reset_ahb_1111_7300 +case=reset_ahb +clk_ns=1.111 +hclk_ns=7.3 +span_ns=6 +print=0"
+  "reset_ahb_per_us_1111_10000 +case=reset_ahb +clk_ns=1.111 +hclk_ns=10 +span_ns=30 +kinds=p +print=0"
   "reset_ahb_control +case=reset_ahb_control +clk_ns=1.111 +hclk_ns=2.5 +span_ns=5 +step_ns=0.1 +print=0"
   "time_base_stop +case=time_base_stop"
   "time_base_control +case=time_base_control"

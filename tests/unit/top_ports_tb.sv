@@ -679,8 +679,10 @@ module top_ports_tb;
   bit cap_known = 1'b0;
   int ahb_error_count = 0;
   string hung_offsets = "";
+  string performed_offsets = "";
 
-  task automatic ahb_reset_round(bit write, real offset, real width, int round);
+  task automatic ahb_reset_round(byte kind, real offset, real width, int round);
+    bit write;
     logic [31:0] value;
     logic [31:0] new_value;
     logic [31:0] read_back;
@@ -690,18 +692,29 @@ module top_ports_tb;
     real leave_time;
     string label;
     string access;
-    access = "read of CLK_PER_US (0x0008)";
-    if (write) access = "write of CAP[200] (0x0720)";
-    label = $sformatf("%s, rst_n low %0.3f ns from %0.3f ns after the address phase", access, width, offset);
+    write = kind != "r";
     per_us_value = 32'(1 + (round * 37) % 1000);
     new_value = $urandom;
+    access = "read of CLK_PER_US (0x0008)";
+    if (kind == "c") access = "write of CAP[200] (0x0720)";
+
+    // Write CLK_PER_US with a value that neither the reset nor the round's set-up leaves in it
+    if (kind == "p") begin
+      new_value = 32'(1 + (round * 37 + 500) % 1000);
+      if (new_value == 32'd800) new_value = 32'd801;
+      access = $sformatf("write of %0d to CLK_PER_US (0x0008)", new_value);
+    end
+    label = $sformatf("%s, rst_n low %0.3f ns from %0.3f ns after the address phase", access, width, offset);
     reg_write(R_CLK_PER_US, per_us_value);
     leave_time = 1.0e12;
     address_sampled = 1'b0;
     fork
       begin
-        if (write) ahb_transfer(1'b1, R_CAP + 4 * 200, new_value, value, error, hung);
-        else ahb_transfer(1'b0, R_CLK_PER_US, '0, value, error, hung);
+        case (kind)
+          "c": ahb_transfer(1'b1, R_CAP + 4 * 200, new_value, value, error, hung);
+          "p": ahb_transfer(1'b1, R_CLK_PER_US, new_value, value, error, hung);
+          default: ahb_transfer(1'b0, R_CLK_PER_US, '0, value, error, hung);
+        endcase
       end
       begin
         wait (address_sampled);
@@ -722,7 +735,7 @@ module top_ports_tb;
     join
     if (hung) begin
       ahb_hung++;
-      hung_offsets = {hung_offsets, $sformatf(" %0.3f%s", offset, write ? "w" : "r")};
+      hung_offsets = {hung_offsets, $sformatf(" %0.3f%s", offset, kind == "c" ? "w" : kind)};
       fail($sformatf("%s: no answer within 64 hclk cycles of the clk domain leaving reset (%0.1f ns after the address phase)",
                      label, $realtime - address_time));
 
@@ -745,8 +758,16 @@ module top_ports_tb;
     // Transfers after the hclk side has seen the release are performed normally
     repeat (4) @(posedge hclk);
     reg_read(R_CLK_PER_US, read_back);
-    if (read_back !== 32'd800) fail($sformatf("%s: CLK_PER_US reads %0d after the reset, reset value 800", label, read_back));
-    if (write) begin
+
+    // A register write answered ERROR must not have been performed. One answered OKAY had its
+    // acknowledge back before the reset began, so the reset cleared what it wrote.
+    if (kind == "p" && read_back !== 32'd800) begin
+      performed_offsets = {performed_offsets, $sformatf(" %0.3f%s", offset, error ? "e" : "o")};
+      data_fault($sformatf("%s: answered %s %0.1f ns after the address phase, but CLK_PER_US reads %0d after the reset, reset value 800",
+                           label, error ? "ERROR" : "OKAY", answer_time - address_time, read_back));
+    end
+    else if (read_back !== 32'd800) fail($sformatf("%s: CLK_PER_US reads %0d after the reset, reset value 800", label, read_back));
+    if (kind == "c") begin
       reg_read(R_CAP + 4 * 200, read_back);
       if (!error && read_back !== new_value) begin
         data_fault($sformatf("%s: answered OKAY, but CAP[200] reads %h, written %h", label, read_back, new_value));
@@ -770,14 +791,27 @@ module top_ports_tb;
     real span;
     real width;
     int rounds;
+    string kinds;
     step = 0.025;
     span = 10.0;
+    kinds = "rc";
     width = control ? 3.0 * clk_period : 0.1;
     void'($value$plusargs("step_ns=%f", step));
     void'($value$plusargs("span_ns=%f", span));
+    void'($value$plusargs("kinds=%s", kinds));
     rounds = int'(span / step);
-    $display("%s: clk %0.3f ns, hclk %0.3f ns, rst_n low %0.3f ns at %0d phases %0.3f ns apart", case_name, clk_period,
-             hclk_period, width, rounds, step);
+    if (kinds.len() == 0) begin
+      fail("empty +kinds=, give r, c or p");
+      return;
+    end
+    foreach (kinds[index]) begin
+      if (!(kinds[index] inside {"r", "c", "p"})) begin
+        fail($sformatf("unknown transfer kind %s in +kinds=%s (r, c or p)", kinds.substr(index, index), kinds));
+        return;
+      end
+    end
+    $display("%s: clk %0.3f ns, hclk %0.3f ns, rst_n low %0.3f ns at %0d phases %0.3f ns apart, transfers %s in turn",
+             case_name, clk_period, hclk_period, width, rounds, step, kinds);
     reset_both();
     for (int round = 0; round < rounds; round++) begin
       if (!cap_known) begin
@@ -785,7 +819,7 @@ module top_ports_tb;
         cap_value = 32'h1234_5678;
         cap_known = 1'b1;
       end
-      ahb_reset_round(round % 2 == 1, step * round, width, round);
+      ahb_reset_round(kinds[round % kinds.len()], step * round, width, round);
       if (round % 100 == 99) begin
         $display("%s: %0d rounds, %0d answered OKAY, %0d ERROR, %0d hung", case_name, round + 1, ahb_okay,
                  ahb_error_count, ahb_hung);
@@ -795,6 +829,10 @@ module top_ports_tb;
     $display("%s: slowest answer %0.1f hclk cycles after the hclk side saw the clk domain leave reset", case_name,
              slowest_answer);
     if (ahb_hung > 0) $display("%s: hung at offsets (ns; r read, w write):%s", case_name, hung_offsets);
+    if (performed_offsets.len() > 0) begin
+      $display("%s: CLK_PER_US write kept through the reset at offsets (ns; e ERROR, o OKAY):%s", case_name,
+               performed_offsets);
+    end
   endtask
 
   // CLK_PER_US of 0 while a response timeout runs
