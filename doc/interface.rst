@@ -158,9 +158,10 @@ Block-ack port
 
 A block ack is five beats: a header and four bitmap beats, with ba_last high on the fifth. The top
 takes one beat a cycle through a register slice near the west pins, and ba_ready stays high through
-a back-to-back stream, so a block ack is taken every five cycles. A block ack reaches the block no
-earlier than the end of the PPDU that it answers, 14 x E microseconds after its transmit command
-(E is the command's symbol count). Framing is by ba_last alone:
+a back-to-back stream, so a block ack is taken every five cycles. A block ack reaches the block
+after the end of the PPDU that it answers, 14 x E microseconds after its transmit command (E is the
+command's symbol count), and before that PPDU's response timeout expires. Framing is by ba_last
+alone:
 
 * After each reset of the clk domain, beats are dropped up to and including the first beat with
   ba_last. These beats are not counted.
@@ -210,7 +211,9 @@ not the station's agreement TID, its MCS is 14 or 15, or its length is zero.
 
 The queue manager offers each station's descriptors in rising sequence order (modulo 4096), as it
 assigns the numbers, so the descriptors of one station reach a ring in that order. The sequence
-numbers of a station's accepted descriptors follow each other without a gap. The scheduler
+numbers of a station's descriptors that are written to a ring (not rejected) follow each other
+without a gap, so the queue manager must not give a number to a descriptor that the scheduler
+rejects. The scheduler
 relies on it to retire ring entries: a ring entry retires only when no MPDU that the subchannel
 still lists lies at or before it in the ring, and the scheduler finds that MPDU as the one that
 opened the subchannel's last aggregate. It does not check the order.
@@ -337,8 +340,11 @@ The AHB-Lite slave decodes haddr[15:0] as byte addresses of 32-bit words. Writes
      - CLK_PER_US
      - RW
      - 0x0000_0320
-     - [9:0] clk cycles in one microsecond (800). tick_us comes every CLK_PER_US cycles. A value
-       of 0 stops the time base.
+     - [9:0] clk cycles in one microsecond (800). tick_us comes every CLK_PER_US cycles, and
+       every time that this specification gives in microseconds is counted in tick_us. A new
+       value applies from the cycle after the write: tick_us comes when the cycles counted since
+       the last tick reach it, or at once if they already have. A value of 0 stops the time base
+       and holds the count, which goes on when a value is written again.
    * - 0x000C
      - TIMING
      - RW
@@ -520,7 +526,9 @@ performed one at a time, in order, and each takes effect before its response.
 Resets
 ------
 
-rst_n and hresetn are asserted asynchronously and can be released at any time. Each is
+rst_n and hresetn are asserted asynchronously and can be released at any time. A pulse must last
+at least 100 ps at the pin, longer than the synchronizer flops' minimum pulse width at SS for an
+input slew up to 80 ps (81 ps). Each is
 synchronized in its own domain, so each domain enters and leaves reset at its own clock edges,
 counted here from the first rising edge after the reset pin changes (one edge later when it changes
 within that edge's recovery window).
@@ -532,7 +540,7 @@ Synchronous reset of the top's clk logic               after clk edge 3    after
 rst_n of the partitions (merge logic, segment inputs)  after clk edge 4    after clk edge 6
 Segment logic behind its input registers               after clk edge 5    after clk edge 7
 desc_ready, ba_ready and phy_tx_valid held low         after clk edge 2    after clk edge 8
-The clk reset as the hclk side sees it                 2 hclk edges later  2 hclk edges later
+The clk reset as the hclk side sees it                 2 hclk edges later  see below
 Synchronous reset of the hclk logic                    after hclk edge 2   after hclk edge 4
 The hclk reset as the clk side sees it                 2 clk edges later   2 clk edges later
 =====================================================  ==================  ==================
@@ -542,10 +550,11 @@ example, takes its reset values from edge 4 after rst_n falls through edge 7 aft
 runs normally from edge 8 after it rises. It leaves reset together with the segment logic, so the
 first partition outputs that it registers are the partitions' reset values, however short the
 pulse on rst_n. The ready and valid outputs close a cycle before the logic enters reset, because
-they are gated by the synchronizer's output. The hclk side's view of the clk reset is counted from
-the edges at which the top's clk reset is asserted and released. Its release waits, in addition,
-until the clk side has seen that view low through a sync_2ff, which after a short pulse on rst_n
-can come after the top's clk logic has left reset.
+they are gated by the synchronizer's output. The hclk side's view of the clk reset is asserted 2
+hclk edges after the top's clk reset. It is released 2 hclk edges after the later of the top's clk
+release and the clk edge at which the clk side has seen that view low through a sync_2ff, which
+after a short pulse on rst_n can come after the top's clk logic has left reset. The clk side takes
+no AHB request until two clk cycles after that release.
 
 A domain in reset stays so for at least two cycles of its clock, however short the pulse on its
 pin. The hclk side's view of the clk reset is held low until the clk side has seen it low, so the
@@ -570,8 +579,10 @@ word of every station that had traffic, because its window may point at MPDUs th
 
 While the clk domain is in reset the hclk domain keeps running. ID reads answer OKAY. Every other
 transfer answers ERROR, including one already waiting for the clk side when the reset began,
-unless its acknowledge had already come back, in which case it answers normally. A write that
-answers ERROR this way may have been performed on an SRAM word, and is never performed in part.
+unless the hclk side had seen its acknowledge before it saw the reset, in which case it answers
+normally with the data of the access. A transfer whose acknowledge and reset the hclk side sees at
+the same edge answers ERROR. A write that answers ERROR this way may have been performed on an SRAM
+word, and is never performed in part.
 
 After release, the first descriptor and the first block-ack beat can be taken at clk edge 9 after
 rst_n rises. That beat, and every beat up to its block ack's ba_last, is dropped (see Block-ack
