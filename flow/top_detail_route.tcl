@@ -36,33 +36,56 @@ foreach vt {L R SL} {
 filler_placement $fillers
 check_supplies
 
-# Route in detail
-set violations [route_in_detail $out_dir/detail_route_router.log $reports/route_drc.rpt $route_iterations]
-if {$violations eq ""} {
-  utl::error FLW 37 "The router reported no count of violations"
-}
-puts "Violations after detailed routing: $violations"
-
-# Route again, from no wire, the nets that the router leaves with a violation
-for {set round 1} {$violations > 0 && $round <= $reroute_rounds} {incr round} {
-  set file [open $reports/route_drc.rpt]
-  set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-  close $file
-  if {[llength $nets] == 0} {
-    utl::error FLW 38 "No net named in $reports/route_drc.rpt with $violations violations"
+# Route in detail, then route again, from no wire, the nets that the router leaves with a
+# violation, for a few rounds
+proc route_and_reroute {name} {
+  global out_dir reports route_iterations reroute_rounds
+  set violations [route_in_detail $out_dir/${name}_router.log $reports/route_drc.rpt $route_iterations]
+  if {$violations eq ""} {
+    utl::error FLW 37 "The router reported no count of violations ($name)"
   }
-  global_route -start_incremental
-  foreach name $nets {
-    set net [[ord::get_db_block] findNet [string range $name 4 end]]
-    if {$net eq "NULL"} {
-      utl::error FLW 39 "Net [string range $name 4 end] of the router's report is not in the design"
+  puts "Violations after detailed routing ($name): $violations"
+  for {set round 1} {$violations > 0 && $round <= $reroute_rounds} {incr round} {
+    set file [open $reports/route_drc.rpt]
+    set nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+    close $file
+    if {[llength $nets] == 0} {
+      utl::error FLW 38 "No net named in $reports/route_drc.rpt with $violations violations"
     }
-    odb::dbWire_destroy [$net getWire]
+    global_route -start_incremental
+    foreach name_in_report $nets {
+      set net [[ord::get_db_block] findNet [string range $name_in_report 4 end]]
+      if {$net eq "NULL"} {
+        utl::error FLW 39 "Net [string range $name_in_report 4 end] of the router's report is not in the design"
+      }
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_reroute.rpt
+    set violations [route_in_detail $out_dir/${name}_reroute_$round.log $reports/route_drc.rpt $route_iterations]
+    puts "Violations after rerouting [llength $nets] nets ($name, round $round): $violations"
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_reroute.rpt
-  set violations [route_in_detail $out_dir/detail_route_reroute_$round.log $reports/route_drc.rpt $route_iterations]
-  puts "Violations after rerouting [llength $nets] nets (round $round): $violations"
+  return $violations
 }
+
+set violations [route_and_reroute detail_route]
+
+# Repair hold on the extracted wires in both modes, then place the fill again and route the
+# changed nets. The global routes read some hold paths of the top 4 to 8 ps better than the
+# extracted wires (top-14 to top-16).
+save_step 10_detail_route_first
+annotate_routed 10_detail_route_first
+remove_fillers
+global_route -start_incremental
+set ::hold_margin $routed_hold_margin
+repair_hold
+read_constraints $::env(LAYOUT_SHIFT_SDC)
+repair_hold
+read_constraints
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_hold.rpt
+filler_placement $fillers
+check_supplies
+set violations [route_and_reroute detail_route_hold]
 check_placement -verbose
 check_supplies
 save_step 10_detail_route
