@@ -7,14 +7,18 @@ specification now states (or the reason for none), its status, and what covers i
 top testbench (test=NAME), a unit testbench (tests/unit), a model check (make model) or a layout
 run. Rows R1 to R14 are the findings of that review, S1 to S6 the cases of a second reading of the
 plan, M1 to M3 what the protocol models found, F1 to F5 faults found while the specification
-was written, D1 to D6 faults found in the design since, L1 to L6 the findings of a review of
+was written, D1 to D10 faults found in the design since, L1 to L6 the findings of a review of
 the change to two packer lanes, and A1 to A10 the findings of a review of the area recovery of the
 segment engine (plan, Area recovery of the segment engine), made on the plan of commit fb95246
 before its RTL was written. Rows B1 to B10 are the findings of a review of the 900 MHz speed grade
 (plan, The 900 MHz speed grade), made on the plan of commit 3437d66 after the first layouts at
 1.111 ns (route-18, top-11) and before their sign-off runs. Rows C1 to C10 are the findings of a review of
 the power recovery of release 4.0 (plan, Power recovery of release 4.0) by a reviewer new to it,
-made on the plan of commit fa7fc4d before the RTL and the layouts of the change. Rows A1 to A10 name the test that is to cover each; until the RTL of the
+made on the plan of commit fa7fc4d before the RTL and the layouts of the change. Rows E1 to E10
+are the findings of a review of the specification after the mends of rows D7 to D10 (commit
+b27696b), made by a reviewer new to it, on paper, before the layout of the change. Rows D7 to D10
+and E1 give the outcome of tests/unit/run_top_ports.sh on the RTL of release 4.1, where every run
+passes, and the runs named fail on the RTL of release 4.0 (ports-1). Rows A1 to A10 name the test that is to cover each; until the RTL of the
 change passes it, the row's status says so.
 
 A fault is fixed when the specification states the fix. Where the run that covers it fails on the
@@ -374,6 +378,136 @@ the segment unit testbench there at two, three and four lanes.
        meet setup at SS (+5.1 ps and +4.0 ps on extracted wires) and hold at FF, and their hold
        buffers take 6.2% and 8.2% of the cell area with the kit's hold buffers (route-12). Their
        sign-off runs, signoff-10 and signoff-11, end in SIGNOFF PASS.
+   * - D7
+     - The coordinator granted requests that the segments had already withdrawn. A 20 MHz request
+       on subchannel 9 was granted in cycle 0, and in cycle 5 a 40 MHz request on 8, registered
+       before segment 2 saw that grant, was granted over 9, so two PPDUs went out on 9 five cycles
+       apart. A group's own request could also be granted a second time, return a total of 0 and
+       stay in the group as a member.
+     - Serious
+     - A grant's subchannels, owned and lent, count as disabled for the arbitration in cycles 4
+       to 7 of that grant, and a member whose total is 0 is left out (plan, TXOP grant schedule).
+       The coordinator asserts that no grant spans a subchannel of the previous grant before its
+       cycle 9.
+     - Fixed
+     - tests/unit/run_top_ports.sh, runs stale_request and stale_random_2, 5 and 9 (no command
+       covers a subchannel whose PPDU or exchange still takes it), and the coordinator's unit
+       testbench in tests/unit/run_top.sh.
+   * - D8
+     - A pulse on rst_n shorter than a clk period let the top register partition outputs from
+       before the reset. The top's logic left reset after clk edge 5, two edges before the
+       segment logic, so a request raised before the reset was granted to a segment that had no
+       aggregate, and a command with 0 symbols left on phy_tx_valid.
+     - Serious
+     - The top's logic and port gates leave reset after clk edge 7, with the segment logic, so
+       the first partition outputs that the top registers are reset values (interface, Resets).
+     - Fixed
+     - tests/unit/run_top_ports.sh, runs reset_request and reset_grant_early, middle and late
+       (pulses of 100 to 900 ps at 61 points of a contention).
+   * - D9
+     - A pulse on rst_n shorter than a clk period kept the clk reset low for two clk cycles, which
+       the hclk side could miss at an hclk of 2.5 ns or slower. The bridge then dropped the access
+       that it had taken and stayed disarmed while the AHB side waited, so hreadyout stayed low
+       for good (37 of 400 pulse phases at clk 1.111 ns and hclk 2.5 ns).
+     - Serious
+     - The copy of the clk reset that crosses to hclk is released only after the hclk side's view
+       of it has come back low through a sync_2ff in clk, so hclk sees every clk reset at any hclk
+       up to 400 MHz (interface, Resets).
+     - Fixed
+     - tests/unit/run_top_ports.sh, runs reset_ahb_1111_2500, reset_ahb_1250_7300 and
+       reset_ahb_1111_7300 (every transfer answered within 64 hclk cycles, with the right data).
+   * - D10
+     - CLK_PER_US of 0 did not stop the time base: tick_us came every cycle, so NAV, AIFS, the
+       slots and the response timeouts ran 800 times faster than at the reset value, and a
+       retransmission left 102 cycles after its first command.
+     - Serious
+     - The time base holds its count and gives no tick while CLK_PER_US is 0 (interface,
+       register map).
+     - Fixed
+     - tests/unit/run_top_ports.sh, run time_base_stop (no retransmission in 2,000 cycles while
+       CLK_PER_US is 0, and one after it is set back to 2).
+   * - E1
+     - After a 100 ps pulse on rst_n the top's clk logic runs again about nine clk cycles later,
+       while an hclk of 100 MHz sees the reset only at its second edge. A request raised in
+       between reached a bridge that was out of reset and had seen the request low, so a write of
+       CLK_PER_US was performed and answered ERROR (152 of 1,200 pulse phases at hclk 10 ns).
+     - Serious
+     - The bridge stays disarmed until two clk cycles after the hclk side's view of the reset has
+       come back low (interface, Resets).
+     - Fixed
+     - tests/unit/run_top_ports.sh, run reset_ahb_per_us_1111_10000 (CLK_PER_US reads 800 after
+       every pulse).
+   * - E2
+     - A block ack that arrives after its PPDU's response timeout resolves the next aggregate of
+       the subchannel and frees its primary while that PPDU is on air.
+     - Serious
+     - A block ack arrives before its PPDU's response timeout expires (interface, Block-ack port).
+     - Fixed in the specification
+     - A rule of the queue manager's side. No testbench sends a late block ack.
+   * - E3
+     - A lending segment cannot tell whether its 160 MHz member stayed in the group, because
+       end_member marks owned subchannels only, while the plan took lent subchannels from the
+       command.
+     - Minor
+     - Spanned and lent subchannels are held from the grant until 14 x E us plus the response
+       timeout after the common end, also when their member is left out, which the segment's
+       exchange states have always done (plan, Transmit command).
+     - Fixed in the specification
+     - tests/unit/run_top_ports.sh, runs stale_random_2, 5 and 9 (no command covers a subchannel
+       that a TXOP takes).
+   * - E4
+     - The plan took a spanned subchannel from the command, while the grant's mask ends in cycle 7,
+       so a 20 MHz request on a subchannel of an 80 MHz grant could be granted before the command.
+     - Minor
+     - Every subchannel of a granted span is taken from the cycle in which its segment registers
+       the grant (plan, Transmit command), as the segment does.
+     - Fixed in the specification
+     - As E3.
+   * - E5
+     - The outcome of a transfer whose acknowledge and clk reset the hclk side sees at the same
+       edge was not stated, and "answers normally" seemed to conflict with the reset of every clk
+       register.
+     - Minor
+     - Such a transfer answers ERROR. One acknowledged before the reset answers with its data,
+       which the hclk side has already taken (interface, Reset of the clk domain).
+     - Fixed in the specification
+     - tests/unit/run_top_ports.sh, runs reset_ahb_1111_2500 and reset_ahb_1111_7300 (read data
+       checked at every phase).
+   * - E6
+     - A write of CLK_PER_US during a count, or from 0 back to a value, had no stated effect on
+       the next tick.
+     - Minor
+     - A new value applies from the cycle after the write, and 0 holds the count (interface,
+       CLK_PER_US).
+     - Fixed in the specification
+     - tests/unit/run_top_ports.sh, run time_base_stop (the timeout resumes after CLK_PER_US 2).
+   * - E7
+     - Times in microseconds at the ports were not tied to tick_us, which matters at a CLK_PER_US
+       other than the clock's.
+     - Minor
+     - Every time given in microseconds is counted in tick_us (interface, CLK_PER_US).
+     - Fixed in the specification
+     - None needed.
+   * - E8
+     - The reset table gave the hclk view of the clk reset as released two hclk edges after the
+       clk release, while the text waits for the echo.
+     - Minor
+     - The table points to the text, which gives the release as two hclk edges after the later of
+       the clk release and the echo (interface, Resets).
+     - Fixed in the specification
+     - tests/unit/run_top_ports.sh, runs reset_ahb_* (answers within 64 hclk cycles).
+   * - E9
+     - "However short the pulse" cannot hold below the synchronizer flops' minimum pulse width.
+     - Minor
+     - A pulse must last at least 100 ps at the pin (interface, Resets).
+     - Fixed in the specification
+     - The port rule bench's shortest pulse is 100 ps.
+   * - E10
+     - "Accepted descriptors" was not defined at the port, which knows taken and rejected ones.
+     - Minor
+     - The gap-free rule names descriptors written to a ring (interface, Descriptor).
+     - Fixed in the specification
+     - A rule of the queue manager's side.
    * - L1
      - The workload run as first described, with sustained traffic and back-to-back block acks,
        never has all sixteen subchannels building for 32 cycles at two lanes. A subchannel builds
