@@ -403,23 +403,37 @@ for {set stage 1} {$stage <= 20} {incr stage} {
   lappend htree_cells $pad
   estimate_parasitics -placement
 }
-# Size the last pad stage for the closest fit
-if {[llength $pads] > 0} {
-  set pad [lindex $pads end]
-  set best_master [$pad getMaster]
+# Size the last two pad stages together for the closest fit. One pad stage moves the mean by
+# about 24 ps, and sizing the last one alone left it 7 ps over the aim (top-18).
+set sized [lrange $pads end-1 end]
+if {[llength $sized] > 0} {
+  set best_masters [lmap pad $sized {$pad getMaster}]
   lassign [top_insertion] mean count
   set best_error [expr {abs($tap_mean + $aim - $mean)}]
-  foreach cell $htree_ladder {
-    $pad swapMaster [master_of $cell]
+  set combinations [lmap cell $htree_ladder {list $cell}]
+  if {[llength $sized] == 2} {
+    set combinations {}
+    foreach first $htree_ladder {
+      foreach second $htree_ladder {
+        lappend combinations [list $first $second]
+      }
+    }
+  }
+  foreach combination $combinations {
+    foreach pad $sized cell $combination {
+      $pad swapMaster [master_of $cell]
+    }
     estimate_parasitics -placement
     lassign [top_insertion] mean count
     set error [expr {abs($tap_mean + $aim - $mean)}]
     if {$error < $best_error} {
       set best_error $error
-      set best_master [$pad getMaster]
+      set best_masters [lmap pad $sized {$pad getMaster}]
     }
   }
-  $pad swapMaster $best_master
+  foreach pad $sized master $best_masters {
+    $pad swapMaster $master
+  }
   estimate_parasitics -placement
 }
 lassign [top_insertion] mean count
