@@ -158,6 +158,13 @@ flat-11     flat, all levels     flat timing         +20.3   0        +1.4   n/a
 signoff-31  segment_engine       sign-off route-20   +17.2   0        +7.0   0         0    5847        41427
 signoff-32  ack_merge            sign-off route-20   +20.1   0        +10.3  0         0    3170        20871
 signoff-33  dso_scheduler        sign-off top-13     +87.3   0        +7.6   0         0    2842        22727
+top-14      dso_scheduler (own)  final               +69.8   0        +4.97  0         0    2890        23457
+top-15      dso_scheduler (own)  final               +69.1   0        +4.9   0         0    2890        23467
+top-16      dso_scheduler (own)  final               +72.2   0        +4.5   0         0    2897        23572
+top-17      dso_scheduler (own)  final               +69.8   0        +9.7   0         0    2907        23745
+top-18      dso_scheduler (own)  final               +62.7   0        +9.8   0         0    2975        24832
+top-19      dso_scheduler (own)  final               +68.7   0        +9.6   0         0    2898        23742
+flat-12     flat, all levels     flat timing         +20.3   0        +8.1   n/a       n/a  n/a         n/a
 ==========  ===================  ==================  ======  =======  =====  ========  ===  ==========  =====
 
 The top's own cells leave out the four segment engines and the merge partition, which it reads as black boxes.
@@ -198,3 +205,5 @@ synth-11 is the synthesis of every level from the RTL whose SRAM wrappers gate t
 power-1 adds the power recovery stage to every level, on the RTL of release 3.0 and with floors of 20 ps in the partitions and 60 ps at the top, with the partitions rebuilt from the floorplan and the top synthesized again on their new views; its top, and power-2 and power-3 after it, differ in the top's hold floors alone, and power-0 is power-3's global route finished without the stage. flat-10 is flat timing and the clock report on power-1's partitions and power-3's top. signoff-26 to signoff-30 ran only the power, slack, clocks and electrical checks (``--only``), so their area and cells are the layout's own, and the top's power leaves out its partitions (see power-1). vt-1 (no row) shows the threshold voltage stage's hold take-back act on power-1's routed segment engine (runs/vt-1.txt).
 route-20 lays out every level from the RTL with the SRAM clock gates (synth-11's RTL with its wrapper assertion) on commit 8b6784e, with the power recovery stage at the plan's floors, and top-13 is its top. flat-11 is flat timing, the clock report and the boundary table on those layouts (runs/flat-11.txt, runs/boundary-6.txt). signoff-31 to signoff-33 are their sign-off runs with ``--record``, which wrote the three levels' rows of runs/signoff.csv and ended in SIGNOFF PASS (see route-20).
 release-7 is release 4.0: ``make signoff`` on a clean checkout of commit e3bcc9e with the locked limits beside it, whose layouts are identical to route-20 and top-13 and whose sign-off runs at the release bars gave the figures of signoff-31 to signoff-33 (see release-7).
+ports-1 (no row) is the port rule bench (tests/unit/run_top_ports.sh) on the RTL of release 4.0 and of release 4.1, whose runs fail on the first and pass on the second (see ports-1).
+top-14 to top-19 lay out the top with the RTL of release 4.1 around route-20's partitions, rebuilt from unchanged inputs: top-14 to top-16 read hold under the goal with margins of 5, 8 and 12 ps on the global routes, top-17 adds the hold repair on the extracted wires, top-18 moves the H-tree's estimate shift and top-19 sizes its last two pad stages together (see top-19). Their figures are the top's own from its ``reports/final.txt`` on extracted wires. flat-12 is flat timing, the clock report and the boundary table on route-20's partitions and top-19 (runs/flat-12.txt, runs/boundary-7.txt).
