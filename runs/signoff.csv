@@ -16,20 +16,20 @@ ack_merge,timed_endpoints,19860
 ack_merge,wire_length_um,115481
 dso_scheduler,bench_ack_interval,5
 dso_scheduler,bench_pack_rate_per_lane,1
-dso_scheduler,cell_area_um2,2842.08
+dso_scheduler,cell_area_um2,2897.51
 dso_scheduler,core_area_um2,29512.4
 dso_scheduler,die_area_um2,84883.1
-dso_scheduler,excepted_endpoints,824
+dso_scheduler,excepted_endpoints,828
 dso_scheduler,exceptions,17
-dso_scheduler,hold_slack_ns,0.007607
+dso_scheduler,hold_slack_ns,0.00961
 dso_scheduler,max_delays_ns,1.111
 dso_scheduler,multicycles,3
 dso_scheduler,period_ns,1.111
-dso_scheduler,power_mw,63.1764
-dso_scheduler,setup_slack_ns,0.087307
-dso_scheduler,synth_cells,10897
-dso_scheduler,timed_endpoints,18916
-dso_scheduler,wire_length_um,497173
+dso_scheduler,power_mw,63.5645
+dso_scheduler,setup_slack_ns,0.070333
+dso_scheduler,synth_cells,11360
+dso_scheduler,timed_endpoints,19016
+dso_scheduler,wire_length_um,503430
 dso_scheduler_eco,bench_ack_interval,5
 dso_scheduler_eco,bench_pack_rate_per_lane,1
 dso_scheduler_eco,cell_area_um2,3059.45

@@ -62,3 +62,32 @@ every mode and corner judged, and the bad constraints refused), the clock report
 database refused), the boundary table (boundary-7, no boundary section more than 1.5 ps
 optimistic), and the target and cell checks. A run of top-17 again from its commit's settings gave
 a byte-identical DEF.
+
+Sign-off
+--------
+
+The partitions' sign-off runs at the release bars (signoff-34 and signoff-35, 29 checks passed each)
+and the top's run with ``--record`` (signoff-36, 29 passed) ended in SIGNOFF PASS::
+
+    SIGNOFF PASS segment_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ack_merge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dso_scheduler: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ==================  ==================  ==================
+Figure                         segment_engine      ack_merge           dso_scheduler
+=============================  ==================  ==================  ==================
+Setup WNS, SS / TT             +17.2 / +115.2 ps   +20.1 / +125.4 ps   +70.3 / +245.4 ps
+Hold WNS, FF                   +7.0 ps             +10.3 ps            +9.6 ps
+Static drop, worst rail        0.47%               0.18%               0.72%
+Power, workload at TT          11.75 mW            9.54 mW             63.56 mW
+Coverage, lines / branches     97.1% / 97.8%       100% / 98.3%        97.8% / 96.6%
+Mutants caught, all / control  28 / 19             28 / 18             27 / 20
+Cells at synthesis             30,106              14,634              11,360
+=============================  ==================  ==================  ==================
+
+The power figures are estimates, since they rest on the SRAM model, and the top's counts every
+level. The partitions' power moved from release 4.0's 11.73 and 9.40 mW because the bench now
+drives them through the top of release 4.1. The top's draw leaves three survivors: 13 and 24, as in
+release 4.0, and 27, bit 1 of core_up_delay stuck at 1, which removes the bridge's two cycles of
+arming delay after core_up rises. That delay is margin for the resolution time of the request and
+echo synchronizers, and a simulation without metastability cannot show its loss.
