@@ -381,9 +381,9 @@ at the bumps, so the drop in your package and bumps comes on top of it.
 =================================================  =====  ==================
 Level                                              Share  Measured
 =================================================  =====  ==================
-Top grid, from the bumps to the partitions         1.5%   0.64% (signoff-33)
-Segment engine grid, from its M5 pins to a cell    1.0%   0.47% (signoff-31)
-Merge partition grid, from its M5 pins to a cell   1.0%   0.18% (signoff-32)
+Top grid, from the bumps to the partitions         1.5%   0.72% (signoff-36)
+Segment engine grid, from its M5 pins to a cell    1.0%   0.47% (signoff-34)
+Merge partition grid, from its M5 pins to a cell   1.0%   0.18% (signoff-35)
 Total on each rail                                 2.5%
 =================================================  =====  ==================
 
@@ -391,10 +391,11 @@ The SRAMs are taken at an estimated 1.2 mW for each 256x64, 2.0 mW for each 256x
 each 256x32, 26.0 mW for all 21. Cell power comes from the activity of the workload run of the
 testbench at the typical corner, at the 900 MHz grade (1.111 ns). Each SRAM is clocked only in
 cycles with an access, and the SRAM model charges its clock pin on each edge that it sees, so the
-block draws 63.2 mW, 11.7 mW in each segment engine and 9.4 mW in the merge partition
-(signoff-31 to signoff-33). Because it rests on the estimated SRAM power and on the SRAM model's
-clock energy, this figure is an estimate too: with the SRAMs' Liberty power taken out it is
-56.8 mW, and a compiled SRAM's clock power when deselected should be added to it.
+block draws 63.6 mW, 11.8 mW in each segment engine and 9.5 mW in the merge partition
+(signoff-34 to signoff-36). Because it rests on the estimated SRAM power and on the SRAM model's
+clock energy, this figure is an estimate too: with the SRAMs' Liberty power taken out it was
+56.8 mW in release 4.0 (this was not measured again), and a compiled SRAM's clock power when
+deselected should be added to it.
 
 Hand-off views
 --------------
