@@ -211,3 +211,4 @@ release-7 is release 4.0: ``make signoff`` on a clean checkout of commit e3bcc9e
 ports-1 (no row) is the port rule bench (tests/unit/run_top_ports.sh) on the RTL of release 4.0 and of release 4.1, whose runs fail on the first and pass on the second (see ports-1).
 top-14 to top-19 lay out the top with the RTL of release 4.1 around route-20's partitions, rebuilt from unchanged inputs: top-14 to top-16 read hold under the goal with margins of 5, 8 and 12 ps on the global routes, top-17 adds the hold repair on the extracted wires, top-18 moves the H-tree's estimate shift and top-19 sizes its last two pad stages together (see top-19). Their figures are the top's own from its ``reports/final.txt`` on extracted wires. flat-12 is flat timing, the clock report and the boundary table on route-20's partitions and top-19 (runs/flat-12.txt, runs/boundary-7.txt).
 signoff-34 and signoff-35 are the partitions' sign-off runs at the release bars on route-20's rebuilt layouts with the top of release 4.1 around them in the bench, and signoff-36 is top-19's sign-off run with ``--record``, which wrote the top's rows of runs/signoff.csv; all three ended in SIGNOFF PASS (see top-19). The partitions' rows of runs/signoff.csv stay those of signoff-31 and signoff-32, within 2% of which signoff-34 and signoff-35 read their figures.
+release-8 is release 4.1: ``make signoff`` on a clean checkout of commit 6b14499 with the locked limits beside it, whose layouts are identical to top-19 and route-20's rebuilt partitions and whose sign-off runs at the release bars gave the figures of signoff-34 to signoff-36 (see release-8).
