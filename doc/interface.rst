@@ -159,9 +159,9 @@ Block-ack port
 A block ack is five beats: a header and four bitmap beats, with ba_last high on the fifth. The top
 takes one beat a cycle through a register slice near the west pins, and ba_ready stays high through
 a back-to-back stream, so a block ack is taken every five cycles. A block ack reaches the block
-after the end of the PPDU that it answers, 14 x E microseconds after its transmit command (E is the
-command's symbol count), and before that PPDU's response timeout expires. Framing is by ba_last
-alone:
+after the end of the PPDU that it answers, at least 13.6 x E microseconds after its transmit command
+(E is the command's symbol count), and before that PPDU's response timeout expires. Framing is by
+ba_last alone:
 
 * After each reset of the clk domain, beats are dropped up to and including the first beat with
   ba_last. These beats are not counted.
